@@ -173,3 +173,14 @@ load_ff = 5000
 [[goal]]
 figure = "bench_throughput_ksps"
 min    = 9142
+
+# ----------------------------------------------------------------------------
+# Outline, from 53% utilization of the L at RTL freeze
+# ----------------------------------------------------------------------------
+
+# The north pad row must end at the notch, so the die follows the core's
+# width: 2,379 um square holds the core that 53% of the L gives with the cell
+# area after the tree plus 3% for the changes of closure.
+[[goal]]
+figure = "die_area_um2"
+max    = 5660000
