@@ -42,9 +42,13 @@ set route_arguments [list -output_drc $reports/route_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 elapsed "detailed route"
 
-# Antenna repair reroutes the nets it touches
+# Antenna repair reroutes the nets it touches. Its diodes need free sites,
+# so the fill comes out for the repair and goes back before the router runs.
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/route_antennas.txt]} {incr round} {
+    remove_fillers
     repair_antennas sg13g2_antennanp -ratio_margin 10
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
     detailed_route {*}$route_arguments
 }
 elapsed "antenna rounds"
