@@ -8,54 +8,54 @@ correlator over all 512 lags), applies the output gain and drives the
 transmit DAC. The core runs at 117.5 MHz, one 12-cycle slot per sample. The
 chip has scan, an IEEE 1149.1 TAP and March C- BIST of its six SRAMs.
 
-![layout at global routing, run 004](runs/route_global.png)
+![final routed chip, run 005](runs/final_005.png)
 
 ## Targets and results
 
-The figures below come from run 004 (commit 184e93e, RTL of commit 2928f1d)
-unless the row names another run. They are the flow's own timing with
-estimated or global-route parasitics, not extracted ones. The chip is not
-signed off, and the whole `signoff run` has not been made yet.
+The chip is not signed off. The whole `signoff run` of run 005 (commit
+2c47182, RTL of commit 2928f1d) ends in SIGNOFF FAIL, with 12 checks failed
+and slack open; `runs/005_first_signoff.rst` lists every miss and
+`signoff/pending` holds a row for each. The figures below are the sign-off
+command's from that run unless the row names another source.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 8.51 ns | register paths +0.022 ns at global routing | 004 |
-| JTAG inputs `tdi`, `tms` | 45 ns from the falling `tck` edge | -0.988 ns at global routing (listed miss) | 004 |
-| Hold, slow and fast corners | met | +0.202 ns and +0.050 ns at global routing | 004 |
-| Global-route overflow, router violations | none | 0 and 0 | 004 |
-| Utilization of the L | 53% | 52.9% (placed) | 004 |
-| Cells (ceiling) | 62,000 | 47,600 after synthesis; 36,978 without buffers and ties | 004, 001 |
-| Throughput | 9,142 ksps | 9,142.8 ksps (bench, RTL) | bench at 2928f1d |
-| Pin-to-pin latency | 656.25 ns, fixed | 546.88 ns, constant (bench, RTL) | bench at 2928f1d |
-| Coverage | 90% of lines and branches | 99.5% and 97.2% | coverage at 2928f1d |
-| Mutants | 85% of all, 70% of control | 86.7% and 85.0% | mutants at 2928f1d |
-| Skew within a domain | 0.6 ns | 0.48 ns in func, bist, tap; 0.94 ns in shift and capture (estimate, run 003 tree) | 003 |
-| Hold buffers | under 8% of cell area | 1.65% (tree report; the own script counts the DAC delay cells too) | 004 |
-| Static IR drop | 1.6% per rail at the workload | not run | - |
-| Every mode closed at slow and fast corners | all | not run | - |
-| DRC, LVS, density | clean | not run on the chip; fill passes the kit's density rules on a placed test layout | - |
+| Core clock, slow corner, 5% OCV | 8.51 ns | -0.392 ns on 20 estimator endpoints (extracted) | 005 |
+| JTAG inputs `tdi`, `tms` | 45 ns from the falling `tck` edge | met; the earlier -0.988 ns was the flow's own port reference | 005 |
+| Hold, every mode, slow and fast corners | met | -2.457 ns (scan inputs in shift and capture), -2.009 ns (`adc_data` in func) | 005 |
+| Global-route overflow, router violations | none | 0 and 0 | 005 |
+| DRC, LVS | clean | 13 density windows (Metal2 to Metal5); LVS 27 of 27 | 005 |
+| Electrical (slew, capacitance) | Liberty limits | 18 SRAM pins over slew, 3 over capacitance | 005 |
+| Utilization of the L | 53% | 52.9% (placed) | 005 |
+| Die area (goal) | at most 5,660,000 um2 | 5,593,225 um2 | 005 |
+| Cells (ceiling) | 62,000 | 47,574 after synthesis | 005 |
+| Throughput | 9,142 ksps | 9,142.8 ksps (bench, RTL) | 005 |
+| Pin-to-pin latency | 656.25 ns, fixed | 546.88 ns, constant (bench, RTL) | 005 |
+| Coverage | 90% of lines and branches | 99.5% and 97.2% | 005 |
+| Mutants | 85% of all, 70% of control | 86.7% and 85.0% | 005 |
+| Skew within a domain | 0.6 ns | not measured on the final layout (SPEF did not read); 0.94 ns estimate in shift and capture on the run 003 tree | 003 |
+| Hold buffers | under 8% of cell area | 2.31% (own script) | 005 |
+| Static IR drop | 1.6% per rail at the workload | not run (final netlist unreadable) | 005 |
 
 ## Status
 
 RTL freeze is declared at commit 2928f1d. Later RTL changes need a reason
 from a report, a review or a failing test, and CI runs coverage from here on.
-At freeze the cell area after the clock tree is 633,166 um2 (run 004). At
-53% of the L that area needs about 1.19 mm2 of free core, against 1.11 mm2
-now, while the die stays set by the converter pads at 2,365 um square, so
-the outline goal is an estimate of 5,593,225 um2 (die_area_um2), pending the
-final cell area.
 
 Closed: the specification, interface and review tables; the reference model;
 the RTL at 12 active taps; the passing bench with coverage and mutants in
-CI; the five mode constraints (`--early` passes sdc, constrained and
-exceptions on the scanned database); the flow through scan insertion, clock
-trees, global and detailed routing; the project's own checks, each seen to
-fail on a bad input (`runs/own_checks.rst`).
+CI; the five mode constraints; the flow from synthesis to GDS with seal
+ring and fill, and the first whole sign-off run (run 005); LVS; the
+floorplan and hold-share checks.
 
-Open: antenna rounds, final database, GDS with seal ring and fill, and the
-whole sign-off run; the JTAG input setup miss; shift and capture skew; the
-untested functional macro inputs. Every open item stands in
-`signoff/pending` with its figure.
+Open, each with its figure in `signoff/pending`: the netlist name clash of
+the clock-tree stage, which stopped every check that reads the final
+netlist; hold at the converter and scan inputs and the test-mode reset and
+`tdo` paths (the flow did not time ports as sign-off does); the estimator
+setup step after routing; SRAM pin slew and load; lockup-latch clock slew;
+pad wires on TopMetal2; metal density over the macros; skew, IR drop and
+power on the final layout; tap selection; the untested functional macro
+inputs.
 
 ## Use
 
