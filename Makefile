@@ -25,7 +25,7 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: all synth floorplan pads macros pdn place scan check-scan check-floorplan reset-xcheck \
         cts global-route route final gds views check-skew check-hold-buffers check-scan-final \
-        reset-xcheck-final signoff clean
+        reset-xcheck-final test-final signoff clean
 
 all: place
 
@@ -171,10 +171,27 @@ check-hold-buffers: final
 
 check-scan-final: final
 	ODB=$(FINAL_DIR)/final.odb $(OPENROAD) scripts/scan_chains.tcl
-	tclsh scripts/scan_shift_sim.tcl $(FINAL_DIR)/final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_sim_final
+	tclsh scripts/scan_shift_sim.tcl $(FINAL_DIR)/final.v $(FINAL_DIR)/scan_chains.txt $(BUILD_DIR)/scan_sim_final
 
 reset-xcheck-final: final
 	scripts/reset_xcheck.sh $(FINAL_DIR)/final.v $(BUILD_DIR)/reset_xcheck/final
+
+# ----------------------------------------------------------------------------
+# Production test on the final netlist
+# ----------------------------------------------------------------------------
+
+# The capture response of the scanned netlist before layout is the expected
+# one. The TAP and BIST run once clean and once with a stuck read-data bit on
+# port B of dl_copy[1]. Each part runs even when an earlier one fails.
+test-final: final
+	@failed=""; \
+	ODB=$(FINAL_DIR)/final.odb $(OPENROAD) scripts/scan_chains.tcl || failed="$$failed scan-chains"; \
+	tclsh scripts/scan_shift_sim.tcl $(FINAL_DIR)/final.v $(FINAL_DIR)/scan_chains.txt \
+	    $(BUILD_DIR)/scan_capture_final $(BUILD_DIR)/scanned.v || failed="$$failed scan"; \
+	tclsh scripts/tap_bist_sim.tcl $(FINAL_DIR)/final.v $(BUILD_DIR)/tap_bist_final dl_copy1_b \
+	    || failed="$$failed tap-bist"; \
+	if [ -n "$$failed" ]; then echo "test-final failed:$$failed"; exit 1; fi; \
+	echo "test-final passed"
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -182,7 +199,7 @@ reset-xcheck-final: final
 
 # Every result from the sources to GDS, the sign-off command and the
 # project's own checks. Each check runs even when an earlier one fails.
-OWN_CHECKS := check-floorplan check-scan-final reset-xcheck reset-xcheck-final check-skew check-hold-buffers
+OWN_CHECKS := check-floorplan test-final reset-xcheck reset-xcheck-final check-skew check-hold-buffers
 
 signoff: gds views
 	@failed=""; \

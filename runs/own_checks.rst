@@ -8,9 +8,11 @@ Own checks against bad inputs
 The project's own checks cover what the ``signoff`` command does not measure.
 Each was run once on a deliberately broken input, where it must fail with a
 clear message, and once on the good input of the build at commit 765ae76,
-where it must pass. The broken inputs were made in a scratch folder outside
-the repository from copies of the stage outputs and are not kept. Every run
-used at most four threads.
+where it must pass. The production-test simulations of sections 2.7 and 2.8
+were checked the same way on the build of commit 790947a. The broken inputs
+were made in a scratch folder outside the repository from copies of the stage
+outputs and of the testbenches, and are not kept. Every run used at most four
+threads.
 
 The checks and their inputs are listed below.
 
@@ -19,9 +21,13 @@ Check                       Checks                                Good input
 ==========================  ====================================  ======================================
 ``check_floorplan.tcl``     utilization of the L, notch, macros,  ``placed.odb``
                             keep-outs, pad sides, routing layers
-``scan_chains.tcl``         chain structure, lockup latches,      ``scanned.odb``
+``scan_chains.tcl``         chain structure, lockup latches,      ``scanned.odb``, ``final/final.odb``
                             lengths, tester description
-``scan_shift_sim.tcl``      shift through every chain in Icarus   ``scanned.v`` and its description
+``scan_shift_sim.tcl``      shift through every chain in Icarus,  ``scanned.v`` and its description,
+                            one capture against the netlist       ``final/final.v`` against ``scanned.v``
+                            before layout
+``tap_bist_sim.tcl``        TAP session, BIST of every macro,     ``scanned.v``, ``final/final.v``
+                            a stuck bit on one macro's read data
 ``reset_xcheck.sh``         no unknown output after reset         RTL and ``synth/1_synth.v``
 ``clock_skew.tcl``          arrival spread per domain, 0.6 ns     ``cts.odb``, placement parasitics
 ``hold_buffers.tcl``        hold cells under 8% of cell area      ``cts.odb``
@@ -71,6 +77,29 @@ scan pins and a column of cycles from driving a bit to strobing it, which is
 one less than the length for a chain that starts with falling-edge flops.
 Note that the scan stage writes only ``reports/scan.txt``. The file
 ``scan_chains.txt`` is written by this script (``make check-scan``).
+
+On ``final/final.odb`` of commit 790947a the script first failed on a good
+layout. It traced chains of 3 to 374 cells and named every tree ``clk``,
+because hold repair had put 226 delay cells (``sg13g2_dlygate4sd3_1``) in
+front of scan inputs, the clock tree stage had put two buffers ahead of each
+clock switch, and 15 delay cells of the DAC hold now lie between each chain's
+last flop and its pad. The trace now passes delay cells as buffers, the tree
+name is looked up through buffers, and neither kind counts toward the eight
+gates allowed to the scan output. A buffer whose output is unconnected ends
+the trace instead of stopping the script with a Tcl error. On ``final.odb``
+the script then traced the same 3,938 cells in the same order as on
+``scanned.odb`` and printed ``scan chains: PASS``.
+
+A copy of ``final.odb`` had the output of ``hold15963``, the delay cell in
+front of ``u_core.u_path_estimator.mag_step[14]`` in chain 3, and of
+``dac_delay14912`` on the way to ``dac_data[5]`` disconnected.
+
+::
+
+   3          374 rise          1       7652        636  ring_clk clk
+   FAIL  chain 3 does not end on dac_data[3]
+   FAIL  chain 5 does not end on dac_data[5]
+   scan chains: FAIL (121 findings)
 
 2.3 Scan shift simulation
 -------------------------
@@ -203,6 +232,102 @@ cell area`` for 818 cells in 1 s. The clock tree stage reports 1.70%, because
 it does not count the 168 ``dac_delay`` cells ahead of the converter output
 pads, which this check counts. The script was not changed.
 
+2.7 TAP and memory BIST simulation
+----------------------------------
+
+``tap_bist_sim.tcl`` simulates the netlist in Icarus with the cells taken from
+the kit's Liberty and the kit's behavioral SRAM models, and drives only the
+chip pins at the tester's JTAG timing. The model files are now written by
+``sim_models.tcl``, which the scan shift simulation shares. The checks and the
+session are described in the production test record
+(``runs/production_test.rst``).
+
+The broken inputs and the checks that failed on them are listed below. Copies
+N1 to N3 are of ``scanned.v`` and run with the testbench unchanged. Copies T1
+to T4 are of the testbench and run on ``scanned.v``. T2, T3 and N3 stopped
+after the TAP checks, so they count 19 checks instead of 32.
+
+====  ====================================================  ===========================================
+Copy  Change                                                Checks that failed
+====  ====================================================  ===========================================
+N1    ``dl_copy[2]`` port B read data bit 5 held at 1,      ``dl_copy[2] passes``, ``BIST_RESULT reads
+      ``tdo`` pad enable tied high                          0000001``, both checks that ``tdo`` floats
+N2    ``tdo`` pad data tied to x                            30 of 32, ``tdo never x`` with 608 strobes
+N3    D of the TAP's ``dr_shift[0]`` tied low               17 of 19, BYPASS and all 12 unknown codes
+T1    IDCODE 0x1EC00003, IR capture 0011, BIST_START        10 of 32, each of the changed expectations
+      capture 1, result read at 150 us, the ``dl_copy1_b``
+      fault forced on ``dl_copy[0]``
+T2    four tms ones instead of five                         ``five tms ones reset the TAP to IDCODE``
+T3    ``trst_n`` pulse left out                             ``trst_n resets the TAP to IDCODE``
+T4    first BIST_RESULT read 185 us after the start         ``reads 0 while the BIST runs``, ``stays 0
+                                                            for 170 us``
+====  ====================================================  ===========================================
+
+Some of the lines printed are quoted below.
+
+::
+
+   BIST_RESULT 0001001 read at 181.2 us after BIST_START
+   FAIL  dl_copy[2] passes
+   FAIL  tdo floats at all 310 strobes outside them: 310 driven
+   tap bist: FAIL, 4 of 32 checks
+
+   FAIL  five tms ones reset the TAP to IDCODE: read 0xzzzzzzzz
+   tap bist: FAIL, 1 of 19 checks
+
+   FAIL  trst_n resets the TAP to IDCODE: read 0x00000000
+   tap bist: FAIL, 1 of 19 checks
+
+   BIST_RESULT 0000011 read at 184.8 us after BIST_START
+   FAIL  dl_copy[0] passes
+   FAIL  dl_copy[1] fails with its forced fault
+   FAIL  BIST_RESULT reads 0000101: read 0000011
+
+The first version of the ``trst_n`` check passed on T3. It held ``tms`` high
+for five cycles after the release, as the interface specification advises a
+host, and that alone resets the TAP. The check now keeps ``tms`` low after the
+release and failed on T3 as shown. With that change the clean run and the
+``dl_copy1_b`` run on ``scanned.v`` passed 32 of 32 checks in 363 s and
+261 s, on a machine shared with the flow run.
+
+2.8 Scan capture
+----------------
+
+The scan shift simulation now ends with one capture. Every chain is loaded
+from a seeded generator, scan enable is low for one tester cycle, and the
+unload strobes every cell. Given a reference netlist, the script first
+simulates it with the same description and pattern and then requires the
+netlist under test to give the same response, except where the reference
+reads an unknown value. Bits driven after the capture cycle must come out as
+driven, and at least one cell must change in the capture.
+
+Three broken inputs were run against the response of ``scanned.v``. S1 is a
+copy of ``scanned.v`` in which the inverter in front of
+``u_core.u_lms_lane.product_ii[0]`` became a buffer. S2 and S3 are testbench
+copies that keep scan enable high in the capture cycle, and low for two
+cycles instead of one.
+
+::
+
+   capture: chain 0 strobe 151 after the capture expected 0, seen 1
+   scan capture: FAIL, 2071 strobed bits changed by the capture, 1 mismatches
+                 against the reference, 0 shift errors after the capture, 0 strobes
+                 with dac_data[11:8] not 0
+
+   scan capture: FAIL, 0 strobed bits changed by the capture, 1894 mismatches
+                 against the reference, 0 shift errors after the capture, ...
+
+   capture: chain 0 bit of cycle 590 expected 0, seen 1 after the capture
+   scan capture: FAIL, 2131 strobed bits changed by the capture, 1525 mismatches
+                 against the reference, 6 shift errors after the capture, ...
+
+The flop sits 342 cells from the scan input of the 493-cell chain 0, so its
+bit leaves at strobe 151, as reported. A reference response of the wrong
+length was tried only on a ten-flop test model with the chip's ports, where
+it failed with ``the reference response holds 3 strobes, not 12``.
+``scanned.v`` against itself gave ``2072 strobed bits changed by the capture,
+3782 compared, 178 unknown in the reference`` in 134 s and 145 s.
+
 3 Not run
 =========
 
@@ -211,7 +336,15 @@ The following were not run:
 * ``clock_skew.tcl`` and ``hold_buffers.tcl`` on the final database and its
   extracted SPEF, which do not exist yet.
 
-* The scan shift simulation on the final netlist, which is not written yet.
+* The reset check on ``final/final.v`` of commit 790947a. Icarus stops on
+  it with ``'dac_delay15028' has already been declared in this scope``,
+  because the flow names 1,109 delay cells after their output nets.
+  ``tap_bist_sim.tcl`` and ``scan_shift_sim.tcl`` simulate a renamed copy
+  (``legal_netlist`` in ``sim_models.tcl``), and ``reset_xcheck.sh`` does
+  not yet.
+
+* The broken inputs of sections 2.7 and 2.8 on ``final.v``. They were run on
+  copies of ``scanned.v``, and only the good input was ``final.v``.
 
 * The reset check on the RTL of the working tree after commit 765ae76, whose
   ``jtag_tap.sv`` does not elaborate in Icarus (``late_mux`` output connected

@@ -29,8 +29,9 @@ proc master_of {inst} {
     return [[$inst getMaster] getName]
 }
 
+# Hold repair puts delay cells into the scan paths, which pass data as a buffer does
 proc is_buffer {inst} {
-    return [string match sg13g2_buf_* [master_of $inst]]
+    return [regexp {^sg13g2_(buf|dlygate)} [master_of $inst]]
 }
 
 proc buffer_root {net} {
@@ -56,12 +57,14 @@ proc clock_root {iterm} {
     return [list $net $inversions]
 }
 
-# A tree takes the name of its functional source pad
+# A tree takes the name of its functional source pad. Buffers do not count
+# as levels, since the clock tree stage adds them ahead of the switches.
 proc tree_name {root} {
     set nets [list $root]
     for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
+            set net [buffer_root $net]
             set driver [driver_of $net]
             if {$driver eq ""} continue
             set inst [$driver getInst]
@@ -88,7 +91,10 @@ proc scan_loads {net} {
         set pin [[$iterm getMTerm] getName]
         if {[$iterm getIoType] ne "INPUT"} continue
         if {[is_buffer $inst]} {
-            lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend loads {*}[scan_loads $output]
+            }
         } elseif {$pin eq "SCD" || ($pin eq "D" && [master_of $inst] eq "sg13g2_dllrq_1")} {
             lappend loads $inst
         }
@@ -96,7 +102,8 @@ proc scan_loads {net} {
     return $loads
 }
 
-# Whether a net reaches a pin through at most a few gates
+# Whether a net reaches a pin through at most a few gates. Buffers and the
+# delay cells of the DAC hold do not count.
 proc reaches {net target depth} {
     foreach iterm [$net getITerms] {
         if {$iterm eq $target} { return 1 }
@@ -107,7 +114,8 @@ proc reaches {net target depth} {
         set inst [$iterm getInst]
         if {[$inst findITerm CLK] ne "NULL" || [$inst isPad] || [$inst isBlock]} continue
         set output [$inst getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL" && [reaches [$output getNet] $target [expr {$depth - 1}]]} {
+        set left [expr {[is_buffer $inst] ? $depth : $depth - 1}]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [reaches [$output getNet] $target $left]} {
             return 1
         }
     }

@@ -60,6 +60,9 @@ module scan_shift_sim;
   logic              check_unused = 1'b0;
   int                unused_errors = 0;
 
+  logic [CHAINS-1:0] response [MOST];
+  logic [CHAINS-1:0] expected [MOST];
+
   // --------------------------------------------------------------------------
   // Tester cycle
   // --------------------------------------------------------------------------
@@ -203,7 +206,141 @@ module scan_shift_sim;
     end else begin
       $display("scan shift: FAIL, %0d mismatches, %0d strobes with dac_data[11:8] not 0", errors, unused_errors);
     end
+
+    capture_run();
     $finish;
   end
+
+  // --------------------------------------------------------------------------
+  // Capture
+  // --------------------------------------------------------------------------
+
+  localparam int CAPTURE_SEED = 3;
+
+  // Every chain is loaded, scan enable is low for one cycle, and the unload
+  // strobes from that cycle until every cell is out. Falling-edge cells
+  // capture in the middle of that cycle and rising-edge cells at its end.
+  task automatic capture_run();
+    logic [CHAINS-1:0] scan_out;
+    logic [CHAINS-1:0] word;
+    int                state;
+    int                first;
+    int                strobes;
+    int                changed;
+    int                shift_errors;
+    int                compared;
+    int                unknown;
+    int                mismatches;
+    int                lines;
+    int                handle;
+    int                before_unused;
+    string             file;
+    string             line;
+
+    first         = cycles;
+    strobes       = longest + 2;
+    before_unused = unused_errors;
+    state         = CAPTURE_SEED;
+    for (int cycle = 0; cycle < first + strobes; cycle++) begin
+      pattern[cycle] = $random(state);
+    end
+    for (int cycle = 0; cycle < first + strobes; cycle++) begin
+      tester_cycle(pattern[cycle], cycle != first, 1'b1, 1'b1, scan_out);
+      observed[cycle] = scan_out;
+    end
+    for (int strobe = 0; strobe < strobes; strobe++) begin
+      response[strobe] = observed[first + strobe];
+    end
+
+    // A bit driven up to the capture cycle comes out changed where its cell
+    // captured. A bit driven after it must come out as driven.
+    changed      = 0;
+    shift_errors = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int strobe = 0; strobe < strobes; strobe++) begin
+        logic [CHAINS-1:0] sent;
+        logic [CHAINS-1:0] seen;
+        int                driven;
+        driven = first + strobe - delay[chain];
+        sent   = pattern[driven];
+        seen   = response[strobe];
+        if (driven > first && seen[chain] !== sent[chain]) begin
+          if (shift_errors < 5) begin
+            $display("capture: chain %0d bit of cycle %0d expected %b, seen %b after the capture", chain,
+                     driven, sent[chain], seen[chain]);
+          end
+          shift_errors++;
+        end else if (driven <= first && seen[chain] !== sent[chain]) begin
+          changed++;
+        end
+      end
+    end
+
+    if ($value$plusargs("capture_write=%s", file)) begin
+      handle = $fopen(file, "w");
+      for (int strobe = 0; strobe < strobes; strobe++) begin
+        $fdisplay(handle, "%b", response[strobe]);
+      end
+      $fclose(handle);
+    end
+
+    // Strobes that the reference reads as unknown, from macro outputs held in
+    // test mode, are left out.
+    compared   = 0;
+    unknown    = 0;
+    mismatches = 0;
+    if ($value$plusargs("capture_expect=%s", file)) begin
+      handle = $fopen(file, "r");
+      if (handle == 0) begin
+        $display("scan capture: FAIL, no reference response %s", file);
+        return;
+      end
+      lines = 0;
+      while ($fgets(line, handle)) begin
+        if (lines < MOST && line.len() >= CHAINS) begin
+          for (int position = 0; position < CHAINS; position++) begin
+            word[CHAINS - 1 - position] = (line[position] == "0") ? 1'b0 : (line[position] == "1") ? 1'b1 : 1'bx;
+          end
+          expected[lines] = word;
+        end
+        lines++;
+      end
+      $fclose(handle);
+      if (lines != strobes) begin
+        $display("scan capture: FAIL, the reference response holds %0d strobes, not %0d", lines, strobes);
+        return;
+      end
+      for (int strobe = 0; strobe < strobes; strobe++) begin
+        logic [CHAINS-1:0] sent;
+        logic [CHAINS-1:0] seen;
+        sent = expected[strobe];
+        seen = response[strobe];
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if ($isunknown(sent[chain])) begin
+            unknown++;
+          end else begin
+            compared++;
+            if (seen[chain] !== sent[chain]) begin
+              if (mismatches < 10) begin
+                $display("capture: chain %0d strobe %0d after the capture expected %b, seen %b", chain, strobe,
+                         sent[chain], seen[chain]);
+              end
+              mismatches++;
+            end
+          end
+        end
+      end
+    end
+
+    if (changed == 0 || shift_errors > 0 || mismatches > 0 || unused_errors > before_unused) begin
+      $display("scan capture: FAIL, %0d strobed bits changed by the capture, %0d mismatches against the reference, %0d shift errors after the capture, %0d strobes with dac_data[11:8] not 0",
+               changed, mismatches, shift_errors, unused_errors - before_unused);
+    end else if (compared == 0) begin
+      $display("scan capture: PASS, %0d strobed bits changed by the capture, not compared", changed);
+    end else begin
+      $display("scan capture: PASS, %0d strobed bits changed by the capture, %0d compared, %0d unknown in the reference",
+               changed, compared, unknown);
+    end
+  endtask
 
 endmodule

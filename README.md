@@ -31,6 +31,8 @@ signed off, and the whole `signoff run` has not been made yet.
 | Mutants | 85% of all, 70% of control | 86.7% and 85.0% | mutants at 2928f1d |
 | Skew within a domain | 0.6 ns | 0.48 ns in func, bist, tap; 0.94 ns in shift and capture (estimate, run 003 tree) | 003 |
 | Hold buffers | under 8% of cell area | 1.65% (tree report; the own script counts the DAC delay cells too) | 004 |
+| Memory BIST and TAP session, final netlist | pass in simulation | 32 of 32 checks pass, and a stuck read-data bit is reported on its own macro (zero delay) | test-final at 790947a |
+| Scan shift and capture, final netlist | every chain | 8 chains shift, and the capture matches the scanned netlist (zero delay) | test-final at 790947a |
 | Static IR drop | 1.6% per rail at the workload | not run | - |
 | Every mode closed at slow and fast corners | all | not run | - |
 | DRC, LVS, density | clean | not run on the chip; fill passes the kit's density rules on a placed test layout | - |
@@ -75,6 +77,7 @@ The flow:
     make route          # clock trees, global and detailed routing
     make gds            # final database, parasitics, GDS with seal ring and fill
     make signoff        # everything above, the signoff command and the own checks
+    make test-final     # scan, TAP and memory BIST simulations of the final netlist
     make check-floorplan check-scan reset-xcheck
 
 `build/` is a link to a folder outside the checkout; every result is rebuilt
