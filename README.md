@@ -36,6 +36,8 @@ command's from that run unless the row names another source.
 | Skew within a domain | 0.6 ns | not measured on the final layout (SPEF did not read); 0.94 ns estimate in shift and capture on the run 003 tree | 003 |
 | Hold buffers | under 8% of cell area | 2.31% (own script) | 005 |
 | Static IR drop | 1.6% per rail at the workload | not run (final netlist unreadable) | 005 |
+| Memory BIST and TAP session, final netlist | pass in simulation | 32 of 32 checks, and a stuck read-data bit is reported on its own macro (zero delay, delay cells renamed in a copy) | test-final on run 005's netlist |
+| Scan shift and capture, final netlist | every chain | 8 chains shift, and the capture matches the scanned netlist (zero delay, renamed copy) | test-final on run 005's netlist |
 
 ## Status
 
@@ -75,6 +77,7 @@ The flow:
     make route          # clock trees, global and detailed routing
     make gds            # final database, parasitics, GDS with seal ring and fill
     make signoff        # everything above, the signoff command and the own checks
+    make test-final     # scan, TAP and memory BIST simulations of the final netlist
     make check-floorplan check-scan reset-xcheck
 
 `build/` is a link to a folder outside the checkout; every result is rebuilt
