@@ -24,7 +24,7 @@ ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: all synth floorplan pads macros pdn place scan check-scan check-floorplan reset-xcheck \
-        cts global-route route final gds views check-skew check-hold-buffers check-scan-final \
+        cts global-route route final gds views handoff check-skew check-hold-buffers check-scan-final \
         reset-xcheck-final signoff clean
 
 all: place
@@ -148,11 +148,31 @@ gds: final
 	    $(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FINAL_DIR)/final.gds -rd no_activ \
 	        $(FINAL_DIR)/feol_filled.gds)
 
-# One session a corner, so that each view holds its own corner's delays
+# One session a mode for the flat constraints, then one a corner, so that
+# each timing view holds its own corner's delays
 views: final
-	$(call stage,views,$(VIEWS_DIR)/shrikebill_fast.lib,$(FINAL_DIR)/final.odb $(STAGE_FILES) flow/views.tcl,\
+	$(call stage,views,$(VIEWS_DIR)/shrikebill_fast.lib,$(FINAL_DIR)/final.odb $(FINAL_DIR)/final_typ.spef \
+	        $(STAGE_FILES) $(wildcard flow/sdc/*.sdc) flow/mode_sdc.tcl flow/views.tcl,\
+	    for mode in $(MODES); do MODE=$$mode $(OPENROAD) flow/mode_sdc.tcl || exit 1; done && \
 	    for corner in slow typ fast; do CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
 	@ls $(VIEWS_DIR)
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+handoff: gds views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/final.gds $(HANDOFF_DIR)/shrikebill.gds
+	cp $(VIEWS_DIR)/shrikebill.lef $(VIEWS_DIR)/shrikebill.v $(VIEWS_DIR)/shrikebill_pg.v $(HANDOFF_DIR)
+	cp $(foreach corner,slow typ fast,$(VIEWS_DIR)/shrikebill_$(corner).lib $(VIEWS_DIR)/shrikebill_$(corner).spef) $(HANDOFF_DIR)
+	cp $(foreach mode,$(MODES),$(VIEWS_DIR)/shrikebill_$(mode).sdc) $(HANDOFF_DIR)
+	ODB=$(FINAL_DIR)/final.odb TABLE=$(HANDOFF_DIR)/pad_list.rst $(OPENROAD) scripts/pad_table.tcl
+	ODB=$(FINAL_DIR)/final.odb DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt $(OPENROAD) scripts/scan_chains.tcl
+	tclsh scripts/manifest.tcl $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
 # Own checks on the final layout

@@ -9,184 +9,345 @@ Shrikebill-EC is a DVB-T feedback canceller on one IHP SG13G2 die. It sits
 between the repeater's receive ADC and transmit DAC, both on DDR buses at
 9.142857 MHz, and is configured through a daisy-chained register ring. The core
 runs from a 117.5 MHz clock that is asynchronous to the other clocks. The chip
-is built with 12 active taps and six SRAMs. Its die is pad-limited along the
-notch, and the floorplan run measures the outline, which the run records
-give.
-The ports and registers are defined in the Shrikebill-EC Interface
-Specification.
+is built with 12 active taps and six SRAMs on a die of 2,365 um square, whose
+size is set by the converter pads along the notch. The ports and registers are
+defined in the Shrikebill-EC Interface Specification.
+
+The chip is not signed off. Figures in these notes name the run that measured
+them, and a figure that no run has measured yet is marked as not measured.
 
 2 Pads
 ======
 
-The ring has 58 pads of 80 x 180 um with 180 x 180 um corner cells. Positions
-on the north and south edges count from the west, and on the east and west
-edges from the south. The DAC pads lie west of the notch and the ADC pads below
-it. The pad list is given below.
+2.1 Pad list
+------------
 
-========  ===================  ==========================  ================
-Position  Instance             Cell                        Signal
-========  ===================  ==========================  ================
-N1        ``pad_iovdd_n0``     ``sg13g2_IOPadIOVdd``       IOVDD
-N2        ``pad_iovss_n0``     ``sg13g2_IOPadIOVss``       IOVSS
-N3        ``pad_dac_data_0``   ``sg13g2_IOPadOut16mA``     ``dac_data[0]``
-N4        ``pad_dac_data_1``   ``sg13g2_IOPadOut16mA``     ``dac_data[1]``
-N5        ``pad_dac_data_2``   ``sg13g2_IOPadOut16mA``     ``dac_data[2]``
-N6        ``pad_dac_data_3``   ``sg13g2_IOPadOut16mA``     ``dac_data[3]``
-N7        ``pad_dac_data_4``   ``sg13g2_IOPadOut16mA``     ``dac_data[4]``
-N8        ``pad_dac_data_5``   ``sg13g2_IOPadOut16mA``     ``dac_data[5]``
-N9        ``pad_dac_clk``      ``sg13g2_IOPadOut16mA``     ``dac_clk``
-N10       ``pad_dac_data_6``   ``sg13g2_IOPadOut16mA``     ``dac_data[6]``
-N11       ``pad_dac_data_7``   ``sg13g2_IOPadOut16mA``     ``dac_data[7]``
-N12       ``pad_dac_data_8``   ``sg13g2_IOPadOut16mA``     ``dac_data[8]``
-N13       ``pad_dac_data_9``   ``sg13g2_IOPadOut16mA``     ``dac_data[9]``
-N14       ``pad_dac_data_10``  ``sg13g2_IOPadOut16mA``     ``dac_data[10]``
-N15       ``pad_dac_data_11``  ``sg13g2_IOPadOut16mA``     ``dac_data[11]``
-N16       ``pad_vdd_n0``       ``sg13g2_IOPadVdd``         VDD
-N17       ``pad_vss_n0``       ``sg13g2_IOPadVss``         VSS
-E1        ``pad_iovdd_e0``     ``sg13g2_IOPadIOVdd``       IOVDD
-E2        ``pad_iovss_e0``     ``sg13g2_IOPadIOVss``       IOVSS
-E3        ``pad_adc_data_0``   ``sg13g2_IOPadIn``          ``adc_data[0]``
-E4        ``pad_adc_data_1``   ``sg13g2_IOPadIn``          ``adc_data[1]``
-E5        ``pad_adc_data_2``   ``sg13g2_IOPadIn``          ``adc_data[2]``
-E6        ``pad_adc_data_3``   ``sg13g2_IOPadIn``          ``adc_data[3]``
-E7        ``pad_adc_data_4``   ``sg13g2_IOPadIn``          ``adc_data[4]``
-E8        ``pad_adc_data_5``   ``sg13g2_IOPadIn``          ``adc_data[5]``
-E9        ``pad_adc_clk``      ``sg13g2_IOPadIn``          ``adc_clk``
-E10       ``pad_adc_data_6``   ``sg13g2_IOPadIn``          ``adc_data[6]``
-E11       ``pad_adc_data_7``   ``sg13g2_IOPadIn``          ``adc_data[7]``
-E12       ``pad_adc_data_8``   ``sg13g2_IOPadIn``          ``adc_data[8]``
-E13       ``pad_adc_data_9``   ``sg13g2_IOPadIn``          ``adc_data[9]``
-E14       ``pad_adc_data_10``  ``sg13g2_IOPadIn``          ``adc_data[10]``
-E15       ``pad_adc_data_11``  ``sg13g2_IOPadIn``          ``adc_data[11]``
-E16       ``pad_vdd_e0``       ``sg13g2_IOPadVdd``         VDD
-E17       ``pad_vss_e0``       ``sg13g2_IOPadVss``         VSS
-S1        ``pad_vdd_s0``       ``sg13g2_IOPadVdd``         VDD
-S2        ``pad_vss_s0``       ``sg13g2_IOPadVss``         VSS
-S3        ``pad_iovdd_s0``     ``sg13g2_IOPadIOVdd``       IOVDD
-S4        ``pad_iovss_s0``     ``sg13g2_IOPadIOVss``       IOVSS
-S5        ``pad_ring_clk``     ``sg13g2_IOPadIn``          ``ring_clk``
-S6        ``pad_ring_in``      ``sg13g2_IOPadIn``          ``ring_in``
-S7        ``pad_ring_load``    ``sg13g2_IOPadIn``          ``ring_load``
-S8        ``pad_ring_out``     ``sg13g2_IOPadOut16mA``     ``ring_out``
-S9        ``pad_tck``          ``sg13g2_IOPadIn``          ``tck``
-S10       ``pad_tms``          ``sg13g2_IOPadIn``          ``tms``
-S11       ``pad_tdi``          ``sg13g2_IOPadIn``          ``tdi``
-S12       ``pad_trst_n``       ``sg13g2_IOPadIn``          ``trst_n``
-S13       ``pad_tdo``          ``sg13g2_IOPadTriOut16mA``  ``tdo``
-S14       ``pad_vdd_s1``       ``sg13g2_IOPadVdd``         VDD
-S15       ``pad_vss_s1``       ``sg13g2_IOPadVss``         VSS
-W1        ``pad_iovss_w0``     ``sg13g2_IOPadIOVss``       IOVSS
-W2        ``pad_iovdd_w0``     ``sg13g2_IOPadIOVdd``       IOVDD
-W3        ``pad_vss_w0``       ``sg13g2_IOPadVss``         VSS
-W4        ``pad_rst_n``        ``sg13g2_IOPadIn``          ``rst_n``
-W5        ``pad_clk``          ``sg13g2_IOPadIn``          ``clk``
-W6        ``pad_test_mode``    ``sg13g2_IOPadIn``          ``test_mode``
-W7        ``pad_vdd_w0``       ``sg13g2_IOPadVdd``         VDD
-W8        ``pad_iovdd_w1``     ``sg13g2_IOPadIOVdd``       IOVDD
-W9        ``pad_iovss_w1``     ``sg13g2_IOPadIOVss``       IOVSS
-========  ===================  ==========================  ================
+The ring has 58 pads of 80 x 180 um with 180 x 180 um corner cells. The north
+and south rows are ordered from west to east and the east and west rows from
+south to north. Every signal pad switches at the 3.3 V of IOVDD, and its core
+side runs at the 1.2 V of VDD. The coordinates are the centers of the 70 um
+bond pads, with the origin at the lower-left corner of the die outline.
 
-3 Supplies
-==========
+The pad list below is generated text. ``scripts/pad_table.tcl`` writes it
+from the final database of the run at commit 790947a
+(``build/shrikebill/final/final.odb``), and ``make handoff`` writes the same
+table into the hand-off folder. It is pasted here unchanged.
 
-The core supply VDD is 1.2 V nominal and is timed from 1.08 V to 1.32 V. The
-pad supply IOVDD is 3.3 V nominal. Each of the four rails has five pads, spread
-over the sides as given below.
+=====  ===================  ================  ==========================  =====  ======  ======  ======
+Order  Pad                  Signal            Cell                        Drive  Supply  X (um)  Y (um)
+=====  ===================  ================  ==========================  =====  ======  ======  ======
+N1     ``pad_iovss_n0``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   373.0   2260.0
+N2     ``pad_dac_data_11``  ``dac_data[11]``  ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   463.0   2260.0
+N3     ``pad_dac_data_10``  ``dac_data[10]``  ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   543.0   2260.0
+N4     ``pad_dac_data_9``   ``dac_data[9]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   623.0   2260.0
+N5     ``pad_dac_data_8``   ``dac_data[8]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   703.0   2260.0
+N6     ``pad_dac_data_7``   ``dac_data[7]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   783.0   2260.0
+N7     ``pad_dac_data_6``   ``dac_data[6]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   863.0   2260.0
+N8     ``pad_dac_clk``      ``dac_clk``       ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   943.0   2260.0
+N9     ``pad_dac_data_5``   ``dac_data[5]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1023.0  2260.0
+N10    ``pad_dac_data_4``   ``dac_data[4]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1103.0  2260.0
+N11    ``pad_dac_data_3``   ``dac_data[3]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1183.0  2260.0
+N12    ``pad_dac_data_2``   ``dac_data[2]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1263.0  2260.0
+N13    ``pad_dac_data_1``   ``dac_data[1]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1343.0  2260.0
+N14    ``pad_dac_data_0``   ``dac_data[0]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1423.0  2260.0
+N15    ``pad_iovdd_n0``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   1513.0  2260.0
+N16    ``pad_vdd_n0``       VDD               ``sg13g2_IOPadVdd``         -      VDD     1895.0  2260.0
+N17    ``pad_vss_n0``       VSS               ``sg13g2_IOPadVss``         -      VSS     1995.0  2260.0
+E1     ``pad_iovss_e0``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   2260.0  371.0
+E2     ``pad_adc_data_0``   ``adc_data[0]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  461.0
+E3     ``pad_adc_data_1``   ``adc_data[1]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  541.0
+E4     ``pad_adc_data_2``   ``adc_data[2]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  621.0
+E5     ``pad_adc_data_3``   ``adc_data[3]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  701.0
+E6     ``pad_adc_data_4``   ``adc_data[4]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  781.0
+E7     ``pad_adc_data_5``   ``adc_data[5]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  861.0
+E8     ``pad_adc_clk``      ``adc_clk``       ``sg13g2_IOPadIn``          input  IOVDD   2260.0  941.0
+E9     ``pad_adc_data_6``   ``adc_data[6]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  1021.0
+E10    ``pad_adc_data_7``   ``adc_data[7]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  1101.0
+E11    ``pad_adc_data_8``   ``adc_data[8]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  1181.0
+E12    ``pad_adc_data_9``   ``adc_data[9]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  1261.0
+E13    ``pad_adc_data_10``  ``adc_data[10]``  ``sg13g2_IOPadIn``          input  IOVDD   2260.0  1341.0
+E14    ``pad_adc_data_11``  ``adc_data[11]``  ``sg13g2_IOPadIn``          input  IOVDD   2260.0  1421.0
+E15    ``pad_iovdd_e0``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   2260.0  1511.0
+E16    ``pad_vdd_e0``       VDD               ``sg13g2_IOPadVdd``         -      VDD     2260.0  1895.0
+E17    ``pad_vss_e0``       VSS               ``sg13g2_IOPadVss``         -      VSS     2260.0  1995.0
+S1     ``pad_vdd_s0``       VDD               ``sg13g2_IOPadVdd``         -      VDD     370.0   105.0
+S2     ``pad_vss_s0``       VSS               ``sg13g2_IOPadVss``         -      VSS     470.0   105.0
+S3     ``pad_iovdd_s0``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   975.0   105.0
+S4     ``pad_ring_clk``     ``ring_clk``      ``sg13g2_IOPadIn``          input  IOVDD   1065.0  105.0
+S5     ``pad_ring_in``      ``ring_in``       ``sg13g2_IOPadIn``          input  IOVDD   1145.0  105.0
+S6     ``pad_ring_load``    ``ring_load``     ``sg13g2_IOPadIn``          input  IOVDD   1225.0  105.0
+S7     ``pad_ring_out``     ``ring_out``      ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1305.0  105.0
+S8     ``pad_vdd_s1``       VDD               ``sg13g2_IOPadVdd``         -      VDD     1395.0  105.0
+S9     ``pad_vss_s1``       VSS               ``sg13g2_IOPadVss``         -      VSS     1495.0  105.0
+S10    ``pad_tck``          ``tck``           ``sg13g2_IOPadIn``          input  IOVDD   1585.0  105.0
+S11    ``pad_tms``          ``tms``           ``sg13g2_IOPadIn``          input  IOVDD   1665.0  105.0
+S12    ``pad_tdi``          ``tdi``           ``sg13g2_IOPadIn``          input  IOVDD   1745.0  105.0
+S13    ``pad_trst_n``       ``trst_n``        ``sg13g2_IOPadIn``          input  IOVDD   1825.0  105.0
+S14    ``pad_tdo``          ``tdo``           ``sg13g2_IOPadTriOut16mA``  16 mA  IOVDD   1905.0  105.0
+S15    ``pad_iovss_s0``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   1995.0  105.0
+W1     ``pad_iovdd_w0``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   105.0   370.0
+W2     ``pad_iovss_w0``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   105.0   470.0
+W3     ``pad_iovss_w1``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   105.0   912.0
+W4     ``pad_vss_w0``       VSS               ``sg13g2_IOPadVss``         -      VSS     105.0   1012.0
+W5     ``pad_rst_n``        ``rst_n``         ``sg13g2_IOPadIn``          input  IOVDD   105.0   1102.0
+W6     ``pad_clk``          ``clk``           ``sg13g2_IOPadIn``          input  IOVDD   105.0   1182.0
+W7     ``pad_test_mode``    ``test_mode``     ``sg13g2_IOPadIn``          input  IOVDD   105.0   1262.0
+W8     ``pad_vdd_w0``       VDD               ``sg13g2_IOPadVdd``         -      VDD     105.0   1352.0
+W9     ``pad_iovdd_w1``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   105.0   1452.0
+=====  ===================  ================  ==========================  =====  ======  ======  ======
 
-=====  ===  ===  =====  =====
-Side   VDD  VSS  IOVDD  IOVSS
-=====  ===  ===  =====  =====
-North  1    1    1      1
-East   1    1    1      1
-South  2    2    1      1
-West   1    1    2      2
-=====  ===  ===  =====  =====
+2.2 Supply pads
+---------------
 
-Each converter bus has an IOVDD and IOVSS pair beside it. The on-chip grid is
-designed for a static drop of at most 1.6% per rail at the full-tracking
-workload. The drop analysis of the routed chip gives the measured figure.
+Each rail has five pads. The rails and their pads, generated by the same
+script from the same database, are listed below.
 
-4 Board environment
-===================
+=====  ====  ====================
+Rail   Pads  Positions
+=====  ====  ====================
+VDD    5     N16, E16, S1, S8, W8
+VSS    5     N17, E17, S2, S9, W4
+IOVDD  5     N15, E15, S3, W1, W9
+IOVSS  5     N1, E1, S15, W2, W3
+=====  ====  ====================
 
-The outputs are 16 mA pads and are timed into 5 pF. The inputs are timed with
-the transition of an ``sg13g2_buf_4`` driver. The port budgets, all counted at
-the pins, are listed below.
+The nominal supplies and the range over which the chip is timed are given
+below.
 
-===================================  ===============  ===================================
-Interface                            Budget           Reference edge
-===================================  ===============  ===================================
-``adc_data``                         24 ns in         each ``adc_clk`` edge
-``dac_data``                         25 ns out        each ``dac_clk`` edge
-``ring_in``, ``ring_load``           22 ns in         rising ``ring_clk``
-``ring_out``                         24 ns out        rising ``ring_clk``
-``tdi``, ``tms``                     45 ns in         falling ``tck`` (tester launch)
-``tdo``                              45 ns out        falling ``tck`` (tester strobe)
-Scan pins in test mode               16 ns in, out    rising ``clk``
-===================================  ===============  ===================================
+=====  ========  =========================  ==========================
+Rail   Nominal   Timed range                Use
+=====  ========  =========================  ==========================
+VDD    1.2 V     1.08 V to 1.32 V           core, SRAMs, pad logic
+VSS    0 V                                  core ground
+IOVDD  3.3 V     3.0 V to 3.6 V             pad drivers and receivers
+IOVSS  0 V                                  pad ground
+=====  ========  =========================  ==========================
 
-5 Converters
-============
+Each converter bus has an IOVSS pad at one end of its group and an IOVDD pad
+at the other. The VDD and VSS pads of the north and east rows sit beside the
+notch, outside the converter groups. The core grid is designed for a static
+drop of at most 1.6% per rail at the full-tracking workload. The drop of the
+routed chip is not measured.
 
-The ADC drives I for capture on the rising edge of ``adc_clk`` and Q for
-capture on the falling edge. Each half must be valid within 24 ns of the
-preceding ``adc_clk`` edge and must not change before its capturing edge.
+3 Interface timing
+==================
+
+3.1 Clocks
+----------
+
+The four clock inputs are mutually asynchronous. The constraints assume a 50%
+duty cycle on every clock. Both edges of ``adc_clk`` and ``tck`` are used, and
+in test mode both edges of ``clk``. The clock periods by mode are given below.
+
+=============  =======================  =======================  ===========================
+Clock          ``func``, ``bist``,      ``shift``, ``capture``   Setup uncertainty
+               ``tap``
+=============  =======================  =======================  ===========================
+``clk``        8.51 ns (117.5 MHz)      40 ns (25 MHz)           0.256 ns, 1.2 ns in test
+``adc_clk``    109.375 ns               not used                 3.282 ns
+``ring_clk``   50 ns (20 MHz)           not used                 1.5 ns
+``tck``        100 ns (10 MHz)          not used                 3.0 ns
+=============  =======================  =======================  ===========================
+
+The hold uncertainty is 50 ps for every clock, and every path is timed with
+5% on-chip variation. ``dac_clk`` is an output, the ``adc_clk`` tree
+forwarded through an output pad. In test mode the ``adc_clk``, ``ring_clk``
+and ``tck`` pads are not used, and their trees run from ``clk``.
+
+3.2 Board and tester timing
+---------------------------
+
+Every output is timed into 5 pF, and every input with the transition of an
+``sg13g2_buf_4`` driver. The 5 pF load lies above the pads' Liberty limit of
+about 2.2 pF, within their delay tables. The pin timing, as the mode
+constraints state it, is listed below. Delays count from the named edge at the
+pins.
+
+============================  ================  ======================  ========  ========
+Pins                          Modes             Reference edge          Max       Min
+============================  ================  ======================  ========  ========
+``adc_data`` in               func, bist, tap   each ``adc_clk`` edge   24 ns     0 ns
+``dac_data`` out              func, bist, tap   each ``dac_clk`` edge   25 ns     -3.0 ns
+``ring_in``, ``ring_load``    func, bist, tap   rising ``ring_clk``     22 ns     0 ns
+``ring_out``                  func, bist, tap   rising ``ring_clk``     24 ns     0 ns
+``tdi``, ``tms``              func, bist, tap   falling ``tck``         45 ns     0 ns
+``tdo``                       func, bist, tap   falling ``tck``         45 ns     0 ns
+Tester inputs                 shift, capture    rising ``clk``          16 ns     0 ns
+Tester outputs                shift, capture    rising ``clk``          16 ns     0 ns
+============================  ================  ======================  ========  ========
+
+An input delay is the time after the reference edge by which the board has the
+input settled, and the minimum is the earliest time after that edge at which
+the input may change. An output delay is the setup (max) or hold (min) that the
+receiving device needs at its capturing edge. The minimum of -3.0 ns on
+``dac_data`` makes the chip hold the data for 3.0 ns after the edge that
+launches the next half (section 3.3). The tester inputs in test mode are
+``adc_data``, ``ring_in``, ``ring_load``, ``tdi``, ``tms`` and ``rst_n``, and
+the tester outputs are ``dac_clk``, ``dac_data``, ``ring_out`` and ``tdo``.
+``rst_n`` and ``trst_n`` are asynchronous outside test mode, and ``test_mode``
+is static.
+
+3.3 Converters
+--------------
+
+The ADC launches I on a rising edge of ``adc_clk`` and Q on the falling edge,
+and the chip captures each half on the next edge. Each half must be valid
+within 24 ns of its launching edge and must not change before its capturing
+edge.
 
 ``dac_clk`` is forwarded edge-aligned with ``dac_data``. I changes after a
-rising edge and Q after a falling edge, and the DAC must capture each half on
-the following ``dac_clk`` edge. Note that a DAC that expects a centered clock
+rising edge and Q after a falling edge, and the DAC captures each half on the
+following ``dac_clk`` edge. Note that a DAC that expects a centered clock
 cannot be used, because the chip has no 90 degree phase of ``adc_clk``. At the
-pins the chip guarantees the following:
-
-* ``dac_data`` does not change earlier than 3.0 ns after any ``dac_clk`` edge,
-  which is the hold available to the DAC.
+pins the constraints guarantee the following:
 
 * ``dac_data`` is settled at least 25 ns before the capturing edge.
 
-The board must keep the skew between ``dac_clk`` and ``dac_data`` small against
-these 3.0 ns. The pin-to-pin latency is five ``adc_clk`` periods (546.875 ns)
-plus pad delays, and it is fixed.
+* ``dac_data`` does not change earlier than 3.0 ns after any ``dac_clk``
+  edge. This 3.0 ns is the hold available to the DAC, and it is met by delay
+  cells in the data paths.
 
-6 Register ring
-===============
+The sign-off run has not yet timed these guarantees on the final layout, so
+their slack is not measured. The board must keep the skew between ``dac_clk``
+and ``dac_data`` well below 3.0 ns. The pin-to-pin latency is five ``adc_clk``
+periods (546.875 ns) plus pad and clock-tree delays, and it does not change
+while the chip runs.
 
-Chips share ``ring_clk`` (20 MHz) and ``ring_load``, and ``ring_out`` of each
-chip drives ``ring_in`` of the next. The host shifts one 32-bit frame per chip,
-MSB first, with the frame for the last chip in the chain first, and then raises
-``ring_load`` for at least 8 ``ring_clk`` cycles. Read data is in the frames
-shifted out after that. After reset, the chip runs with the register reset
-values, so the ring host is needed only to change settings or to read
-status.
+3.4 Register ring
+-----------------
 
-7 JTAG
-======
+Chips share ``ring_clk`` (20 MHz at most) and ``ring_load``, and ``ring_out``
+of each chip drives ``ring_in`` of the next. The host shifts one 32-bit frame
+per chip, MSB first, with the frame for the last chip in the chain first, and
+then raises ``ring_load`` for at least 8 ``ring_clk`` cycles. Read data comes
+out in the frames shifted after that. After reset the chip runs with the
+register reset values, so the ring host is needed only to change settings or
+to read status.
 
-The tester drives ``tdi`` and ``tms`` from the falling edge of ``tck`` and the
-chip samples them on the rising edge. ``tdo`` changes on the falling edge and
-the tester strobes it on the next falling edge. ``tdo`` is high impedance
-outside Shift-IR and Shift-DR. The TCK-to-TDO delay will be taken from the
-sign-off timing run of the routed chip in the ``tap`` mode, at the slow and fast
-corners, and is to be measured. In a board chain
-whose next device samples on the rising edge of ``tck``, that delay plus the
-board delay must fit in half a ``tck`` period with the next device's setup.
-
-In normal operation ``trst_n`` is held low, which keeps the TAP in reset.
-
-8 Reset and start-up
-====================
-
-``rst_n`` must be low for at least 218.75 ns with ``clk`` running. The chip
-becomes ready at most 4.43 us after ``rst_n`` rises, and from then on each
-sample is processed. Until ready, ``dac_data`` is 0. A pulse of ``rst_n`` does
-not disturb a running JTAG session.
-
-9 Production test
-=================
-
-9.1 Scan
+3.5 JTAG
 --------
 
-The tester enters test mode as follows:
+The tester or board controller drives ``tdi`` and ``tms`` from the falling
+edge of ``tck``, and the chip samples them on the rising edge. ``tdo`` changes
+on the falling edge and is strobed on the next falling edge, which leaves the
+chip about 52 ns from the falling edge to a settled ``tdo``. The edges per
+bit are given below.
+
+=============  ===========================  ==========================================
+Pin            Edge                         Rule at the pins
+=============  ===========================  ==========================================
+``tdi``        driven on falling ``tck``    settled within 45 ns, sampled on rising
+``tms``        driven on falling ``tck``    settled within 45 ns, sampled on rising
+``tdo``        changes on falling ``tck``   settled 45 ns before the next falling edge
+=============  ===========================  ==========================================
+
+``tdo`` is high impedance outside Shift-IR and Shift-DR. In a board chain whose
+next device samples on the rising edge of ``tck``, the chip's TCK-to-TDO delay
+plus the board delay must fit in half a ``tck`` period with the next device's
+setup. Timed with ``report_checks`` on the final database of the run at commit
+790947a, in the ``tap`` mode with the extracted parasitics and one corner per
+session, the TCK-to-TDO delay is at most 7.56 ns at the slow corner and at
+least 2.09 ns at the fast corner. These are the flow's figures, not sign-off's.
+
+In normal operation ``trst_n`` is held low, which keeps the TAP in reset and
+the ``tck`` tree on the ``tck`` pad. A pull-down on the board is enough for
+that.
+
+4 Reset and start-up
+====================
+
+The resets and their minimum lengths are listed below.
+
+============================  ===============================  =============================================
+Reset                         Minimum                          Condition
+============================  ===============================  =============================================
+``rst_n`` low                 218.75 ns (two ``adc_clk``       ``clk`` running
+                              periods)
+``trst_n`` low                200 ns (two ``tck`` periods)     none
+``tms`` high                  5 ``tck`` cycles                 ``tck`` running
+============================  ===============================  =============================================
+
+At power-up the board holds ``rst_n`` and ``trst_n`` low until the supplies
+and ``clk`` are stable and then releases ``rst_n`` after at least its minimum
+length. Each domain leaves reset at the second rising edge of its own clock,
+so a domain whose clock is still idle stays in reset until it runs.
+``STATUS.ready`` rises at most 520 ``clk`` cycles (4.43 us) after ``rst_n``
+rises, while the datapath clears its memories, and until then ``dac_data`` is
+0. ``trst_n`` stays low until a TAP session starts. After ``trst_n`` rises the
+TAP leaves Test-Logic-Reset no earlier than the third ``tck`` edge, so a
+controller holds ``tms`` high for the first four edges. A pulse of ``rst_n``
+does not disturb a running TAP session.
+
+5 Notch for the next revision
+=============================
+
+The next revision adds on-die converters in the northeast corner and must
+reuse this core unchanged, so the core is notched there now. The notch is 30%
+of the core's width by 30% of its height. Its outline in the floorplan of the
+run at commit 790947a is given below, in die coordinates.
+
+==============  ===========  ===========
+Corner          X (um)       Y (um)
+==============  ===========  ===========
+Lower left      1,563.36     1,561.14
+Upper right     1,999.68     1,999.62
+==============  ===========  ===========
+
+The notch has no rows and no cells, a hard placement blockage, routing
+blockages on Metal1 to Metal5 and blockages on TopMetal1 and TopMetal2 that
+keep the grid straps out. The core ring on the two top metals passes outside
+it. The floorplan places the converter interface at the notch's inner corner,
+the ADC capture and input FIFO below the notch and the DAC launch beside it.
+The VDD and VSS pads of the north and east rows (N16, N17, E16 and E17) lie
+beside the notch and feed the core ring there.
+
+6 Production test
+=================
+
+6.1 Test pins
+-------------
+
+The test pins and their levels in each timing mode are listed below. The
+``bist`` and ``tap`` modes are functional mode with a TAP session.
+
+=====================  ===========  ===============  ===============  ================  ================
+Pin                    ``func``     ``bist``         ``tap``          ``shift``         ``capture``
+=====================  ===========  ===============  ===============  ================  ================
+``test_mode``          0            0                0                1                 1
+``clk``                117.5 MHz    117.5 MHz        117.5 MHz        25 MHz            25 MHz
+``rst_n``              1            1                1                1                 pattern
+``trst_n``             0            1                1                0                 0
+``tck``                any          TAP session      TAP session      not used          not used
+``tms``, ``tdi``       any          TAP session      TAP session      pattern           pattern
+``adc_clk``            ADC clock    ADC clock        ADC clock        not used          not used
+``ring_clk``           ring clock   ring clock       ring clock       not used          not used
+``adc_data[7:0]``      ADC          ADC              ADC              scan inputs       scan inputs
+``adc_data[8]``        ADC          ADC              ADC              1 (scan enable)   0 (scan enable)
+``adc_data[11:9]``     ADC          ADC              ADC              0                 0
+``dac_data[7:0]``      DAC          0 while BIST     DAC              scan outputs      scan outputs
+``dac_data[11:8]``     DAC          0 while BIST     DAC              0                 0
+=====================  ===========  ===============  ===============  ================  ================
+
+In test mode the clock pads other than ``clk`` are not used and may stay
+idle. ``tms`` and ``tdi`` still feed the TAP flops, which then run from
+``clk``, so a pattern sets ``tms``, ``tdi``, ``ring_in`` and ``ring_load``
+like any other input, and it may strobe ``tdo``, ``ring_out`` and
+``dac_clk``. In capture the read-data flops at the SRAM pins take the macros'
+held outputs, because every macro enable is gated off in test mode, so a
+pattern generator must treat those flops as unknown.
+
+``trst_n`` is held low throughout test mode. While ``test_mode`` is 1 it has
+no effect, because ``rst_n`` then resets the TAP and the clock switch ignores
+it. Its level matters at the exit. With ``trst_n`` low, lowering
+``test_mode`` puts the TAP in reset and moves the ``tck`` tree back to the
+``tck`` pad at once, whether or not ``tck`` runs. With ``trst_n`` high, the
+TAP would leave test mode holding the last scan state, and the ``tck`` tree
+would wait for two falling edges of a running ``tck``.
+
+6.2 Test mode entry and exit
+----------------------------
+
+The tester enters test mode with ``trst_n`` low as follows:
 
 1. Raise ``test_mode`` with ``rst_n`` high.
 
@@ -197,69 +358,225 @@ The tester enters test mode as follows:
 ``rst_n`` clears any functional clock enable that is still on, which would cut
 short the last pulse of a running ``adc_clk``, ``ring_clk`` or ``tck``, and the
 wait gives each running clock time to turn its own enable off. These clocks
-may also stay idle, because their trees run from ``clk`` in test mode. To
-leave test mode, ``test_mode`` is lowered and, at least two ``clk`` periods
-later, ``rst_n`` is pulsed again.
+may also stay idle. By the second falling edge of ``clk`` after ``rst_n``
+falls, all four trees run from ``clk``.
 
-Scan enable is ``adc_data[8]``, high in shift and low in capture. The scan
-clock is ``clk`` at 25 MHz, and a tester cycle runs from one rising edge of
-``clk`` to the next. The tester drives the scan inputs, the scan enable and
-``rst_n`` 0 to 16 ns after the rising edge and strobes the scan outputs in the
-last 16 ns of the cycle, as the scan pin budgets of section 4 require.
-``adc_data[11:9]`` and ``trst_n`` are held low, and ``dac_data[11:8]`` read 0.
+To leave test mode, the tester lowers ``test_mode`` and, at least two ``clk``
+periods later, pulses ``rst_n`` again. ``trst_n`` may rise once that pulse
+has ended.
+
+6.3 Scan protocol
+-----------------
+
+The scan clock is ``clk`` at 25 MHz, and a tester cycle runs from one rising
+edge of ``clk`` to the next. The tester drives the scan inputs, the scan enable
+and ``rst_n`` 0 to 16 ns after the rising edge and strobes the scan outputs in
+the last 16 ns of the cycle.
 
 The chains are ordered by placement, and their lengths are within one flop of
 each other. Each chain starts with the falling-edge flops that it holds, and a
-lockup latch is placed wherever it passes from one clock tree to another. A bit
-driven in cycle n is strobed in cycle n + C, where C is given below. A chain
-that starts with falling-edge flops takes the bit at the falling edge of the
-cycle in which it is driven, so its C is one less than its length.
-
-The chains of the scan stage at commit 765ae76 are listed below. They were
-traced from its database by ``scripts/scan_chains.tcl``, and the scan shift
-simulation of its netlist confirmed every C (run record
-``runs/own_checks.rst``). A new scan stage run can change them.
-
-=====  ================  ================  ======  ==========  ======
-Chain  Scan in           Scan out          Flops   First flop  C
-=====  ================  ================  ======  ==========  ======
-0      ``adc_data[0]``   ``dac_data[0]``   494     falling     493
-1      ``adc_data[1]``   ``dac_data[1]``   494     rising      494
-2      ``adc_data[2]``   ``dac_data[2]``   494     rising      494
-3      ``adc_data[3]``   ``dac_data[3]``   494     rising      494
-4      ``adc_data[4]``   ``dac_data[4]``   494     falling     493
-5      ``adc_data[5]``   ``dac_data[5]``   494     falling     493
-6      ``adc_data[6]``   ``dac_data[6]``   493     falling     492
-7      ``adc_data[7]``   ``dac_data[7]``   493     falling     492
-=====  ================  ================  ======  ==========  ======
+lockup latch is placed wherever it passes from one clock tree to another. A
+bit driven in cycle n is strobed in cycle n + C, where C is the chain's cycle
+count. A chain that starts with falling-edge flops takes the bit at the
+falling edge of the cycle in which it is driven, so its C is one less than its
+length.
 
 ``rst_n`` may be pulsed between load and unload. The tester then holds ``clk``
 low from the cycle in which ``rst_n`` falls to the cycle in which it rises,
 with ``rst_n`` low for at least six cycles (240 ns). The strobe of the cycle in
-which ``rst_n`` rises reads the reset value of the flop nearest the scan output,
-and the other flops of the chain follow in the next cycles. Every tree keeps
-its clock through the pulse. Note that a ``clk`` pulse in the cycle in which
-``rst_n`` rises would move the falling-edge flops on before their reset values
-are unloaded.
+which ``rst_n`` rises reads the reset value of the flop nearest the scan
+output, and the other flops of the chain follow in the next cycles. Note that a
+``clk`` pulse in the cycle in which ``rst_n`` rises would move the falling-edge
+flops on before their reset values are unloaded.
 
-9.2 TAP and memory BIST
------------------------
+6.4 Scan chains
+---------------
 
-The TAP instructions are listed below. There is no boundary-scan register, so
-EXTEST and SAMPLE are not supported.
+The chain tables below are generated text. ``scripts/scan_chains.tcl`` traced
+the chains of the final database of the run at commit 790947a, and
+``scripts/chain_table.tcl`` turned its description into these tables, which are
+pasted here unchanged. The full description, with every flop in chain order, is
+``scan_chains.txt`` in the hand-off folder. The chains match those traced from
+the scan stage of the same run flop for flop. The scan shift simulation has not
+been run on the final netlist of that run.
+
+The chains and the clock trees that each one crosses, in order from the scan
+input, are listed below.
+
+=====  ===============  ===============  =====  ======  =========  =======  ================================
+Chain  Scan in          Scan out         Flops  Cycles  Head edge  Lockups  Trees in order
+=====  ===============  ===============  =====  ======  =========  =======  ================================
+0      ``adc_data[0]``  ``dac_data[0]``  493    492     falling    1        tck, clk
+1      ``adc_data[1]``  ``dac_data[1]``  493    493     rising     1        tck, clk
+2      ``adc_data[2]``  ``dac_data[2]``  492    492     rising     4        tck, clk, adc_clk, clk, ring_clk
+3      ``adc_data[3]``  ``dac_data[3]``  492    492     rising     1        ring_clk, clk
+4      ``adc_data[4]``  ``dac_data[4]``  492    491     falling    2        adc_clk, clk, ring_clk
+5      ``adc_data[5]``  ``dac_data[5]``  492    491     falling    1        adc_clk, clk
+6      ``adc_data[6]``  ``dac_data[6]``  492    492     rising     1        adc_clk, clk
+7      ``adc_data[7]``  ``dac_data[7]``  492    491     falling    1        adc_clk, clk
+=====  ===============  ===============  =====  ======  =========  =======  ================================
+
+The head and tail flops of each chain are listed below.
+
+=====  ===========================================================  ===========================================================
+Chain  Head flop (next to scan in)                                  Tail flop (next to scan out)
+=====  ===========================================================  ===========================================================
+0      ``u_core.u_jtag_tap.tdo$_DFF_NN0_``                          ``u_core.u_coeff_bank.taps[0].coef[21]$_DFF_PN0_``
+1      ``u_core.u_jtag_tap.u_result_sync.q[3]$_DFF_PN0_``           ``u_core.u_lane[0].u_filter_lane.product_iq[24]$_DFF_PN0_``
+2      ``u_core.u_jtag_tap.bist_start_toggle$_DFFE_PN0P_``          ``u_core.u_test_ctrl.u_ring_reset.second_stage$_DFF_PN0_``
+3      ``u_core.u_reg_ring.u_ring_shifter.frame[6]$_DFFE_PN0P_``    ``u_core.u_lane[0].u_filter_lane.product_qq[8]$_DFF_PN0_``
+4      ``u_core.u_conv_if.capture_q[5]$_DFF_NN0_``                  ``u_core.u_reg_ring.u_ring_shifter.frame[16]$_DFFE_PN0P_``
+5      ``u_core.u_conv_if.capture_q[1]$_DFF_NN0_``                  ``u_core.u_conv_if.power_step[0]$_DFF_PN0_``
+6      ``u_core.u_conv_if.u_input_fifo.write_gray[2]$_DFFE_PN0N_``  ``u_core.u_path_estimator.bank_sum[69]$_DFFE_PN0P_``
+7      ``u_core.u_conv_if.u_ddr_launch.fall_launch[0]$_DFF_NN0_``   ``u_core.u_path_estimator.bank_sum[70]$_DFFE_PN0P_``
+=====  ===========================================================  ===========================================================
+
+The lockup latches, the flops of the chain between which each one sits and
+the trees on either side are listed below.
+
+=====  ===================  =============  =======================
+Chain  Lockup latch         Between flops  Trees
+=====  ===================  =============  =======================
+0      ``scan_lockup_0_0``  49 to 50       ``tck`` to ``clk``
+1      ``scan_lockup_1_0``  9 to 10        ``tck`` to ``clk``
+2      ``scan_lockup_2_0``  4 to 5         ``tck`` to ``clk``
+2      ``scan_lockup_2_1``  244 to 245     ``clk`` to ``adc_clk``
+2      ``scan_lockup_2_2``  246 to 247     ``adc_clk`` to ``clk``
+2      ``scan_lockup_2_3``  485 to 486     ``clk`` to ``ring_clk``
+3      ``scan_lockup_3_0``  27 to 28       ``ring_clk`` to ``clk``
+4      ``scan_lockup_4_0``  25 to 26       ``adc_clk`` to ``clk``
+4      ``scan_lockup_4_1``  485 to 486     ``clk`` to ``ring_clk``
+5      ``scan_lockup_5_0``  207 to 208     ``adc_clk`` to ``clk``
+6      ``scan_lockup_6_0``  25 to 26       ``adc_clk`` to ``clk``
+7      ``scan_lockup_7_0``  41 to 42       ``adc_clk`` to ``clk``
+=====  ===================  =============  =======================
+
+6.5 TAP
+-------
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
+register that captures 0001. Test-Logic-Reset selects IDCODE. There is no
+boundary-scan register, so EXTEST and SAMPLE are not supported. The
+instructions are listed below.
 
 =============  ======  =========  ==========================================
 Instruction    Code    DR bits    Use
 =============  ======  =========  ==========================================
 IDCODE         0001    32         reads 0x1EC00001, selected after reset
 BIST_START     0100    1          Update-DR starts the memory BIST
-BIST_RESULT    0101    7          bit 0 done, bits 1 to 6 fail per macro
+BIST_RESULT    0101    7          done and one fail bit per macro
 BYPASS         1111    1          also selected by every other code
 =============  ======  =========  ==========================================
 
-A memory test is run in functional mode with ``trst_n`` high and ``clk``
-running at 117.5 MHz. The tester loads BIST_START and passes through
-Update-DR, waits at least 180 us, then loads BIST_RESULT and shifts out the 7
-bits. A pass reads 0x01 (done, no fail). The bit order is given in the
-interface specification (section 5). After the test the datapath stays held
-until ``CTRL.dp_hold`` is cleared through the ring.
+Instruction and data bits are shifted LSB first. From Run-Test/Idle an
+instruction load takes 10 ``tck`` cycles and a scan of an n-bit data register
+takes n + 5, both ending in Run-Test/Idle.
+
+6.6 Memory BIST
+---------------
+
+A memory test runs in functional mode with ``trst_n`` high, ``rst_n`` high and
+``clk`` at 117.5 MHz. The sequence and its cycle counts are given below.
+
+=====  ==============================================  =============================
+Step   Action                                          Length
+=====  ==============================================  =============================
+1      load BIST_START                                 10 ``tck`` cycles
+2      scan its 1-bit register through Update-DR       6 ``tck`` cycles
+3      wait in Run-Test/Idle                           1,800 ``tck`` cycles (180 us)
+4      load BIST_RESULT                                10 ``tck`` cycles
+5      scan the 7 result bits out on ``tdo``           12 ``tck`` cycles
+=====  ==============================================  =============================
+
+The run starts a few ``clk`` cycles after Update-DR and lasts between
+20,480 and 21,000 ``clk`` cycles (174.3 to 178.7 us), and done reaches the TAP
+two or three ``tck`` cycles after the run ends. The wait of step 3 covers both
+at 10 MHz. With a slower ``clk`` the wait is 21,000 ``clk`` periods plus three
+``tck`` cycles. The result bits leave in the order below, and a pass reads
+0x01.
+
+=====  ================  ==================================================
+Bit    Name              Meaning
+=====  ================  ==================================================
+0      done              a BIST run has ended since the last ``rst_n``
+1      ``dl_copy[0]``    fail, port A or port B
+2      ``dl_copy[1]``    fail, port A or port B
+3      ``dl_copy[2]``    fail, port A or port B
+4      ``corr_even``     fail
+5      ``corr_odd``      fail
+6      ``mag_store``     fail
+=====  ================  ==================================================
+
+While the BIST runs, ``dac_data`` is 0 and the ring works normally. After the
+run the datapath stays held until ``CTRL.dp_hold`` is cleared through the ring
+or ``rst_n`` is pulsed. The testbench runs this protocol on the RTL
+(``test=tap_bist``). The same session on the routed netlist is not run yet.
+
+The functional SRAM inputs (address, data and enables from the datapath) are
+observed neither by scan nor by the BIST, so production test does not cover
+them. This stands as an open review finding.
+
+7 Hand-off views
+================
+
+``make handoff`` builds the views of the final layout and gathers them in
+``build/shrikebill/handoff`` with a manifest. None of them is kept in the
+repository. The files are listed below.
+
+==============================  =================================================================
+File                            Content
+==============================  =================================================================
+``shrikebill.gds``              layout with seal ring and metal, Activ and GatPoly fill
+``shrikebill.lef``              abstract of the chip, pins on the bond pads
+``shrikebill_slow.lib``         timing model at slow_1p08V_125C
+``shrikebill_typ.lib``          timing model at typ_1p20V_25C
+``shrikebill_fast.lib``         timing model at fast_1p32V_m40C
+``shrikebill.v``                final netlist without supply pins
+``shrikebill_pg.v``             final netlist with supply pins and supply nets
+``shrikebill_slow.spef``        parasitics, kit's nominal rules with capacitance 12% up
+``shrikebill_typ.spef``         parasitics, kit's nominal rules
+``shrikebill_fast.spef``        parasitics, kit's nominal rules with capacitance 12% down
+``shrikebill_MODE.sdc``         constraints of each mode (func, bist, tap, shift, capture)
+``pad_list.rst``                the pad tables of section 2
+``scan_chains.txt``             the chain description of section 6.4
+``manifest.json``               each file's kind, corner or mode, size and SHA-256, and the commit
+==============================  =================================================================
+
+Each timing model is written in a session that loads only its own corner,
+because a session with several corners gives every model the slow corner's
+clock-to-output. The models describe the functional mode. They are written
+from its constraints without the board driver, which the model would
+otherwise add to every arc from an input. The mode constraints are written
+flat by ``write_sdc`` from a session that read the mode file on the final
+netlist, so the shared clock, I/O and switch files and the sign-off helpers
+that the mode files source are resolved, and every object is named. Both
+netlists leave out the filler cells, which hold no devices. The manifest marks
+the commit as dirty when the checkout had uncommitted changes.
+
+8 Left to chip integration
+==========================
+
+The block owner hands over the layout, views and test description above. The
+following items are left to chip integration:
+
+* package, bond diagram and pin numbers, from the bond pad coordinates of
+  section 2,
+
+* board decoupling and the order in which VDD and IOVDD come up, with
+  ``rst_n`` held low until both are stable,
+
+* the clock sources, their jitter and their duty cycle,
+
+* the DAC's capture on the following ``dac_clk`` edge and the board skew
+  between ``dac_clk`` and ``dac_data`` against the 3.0 ns hold,
+
+* the placement of the chip in a board JTAG chain with its TCK-to-TDO delay,
+  and the pull-down on ``trst_n``,
+
+* the test program, including scan patterns, since the project has no
+  pattern generator, and the handling of the SRAM output flops as unknown in
+  capture,
+
+* the ring host software,
+
+* the converters of the next revision in the notch.

@@ -795,19 +795,19 @@ groups are listed below.
 =====  ====  ==================================================================
 Side   Pads  Order (north and south from west to east, east and west from south)
 =====  ====  ==================================================================
-North  17    IOVDD, IOVSS, 13 DAC pads with ``dac_clk`` in the middle, then VDD
-             and VSS beside the notch
-East   17    IOVDD, IOVSS, 13 ADC pads with ``adc_clk`` in the middle, then VDD
-             and VSS beside the notch
-South  15    VDD, VSS, IOVDD, IOVSS, 4 ring pads, 5 JTAG pads, VDD, VSS
-West   9     IOVSS, IOVDD, VSS, ``rst_n``, ``clk``, ``test_mode``, VDD, IOVDD,
-             IOVSS
+North  17    IOVSS, 13 DAC pads from ``dac_data[11]`` to ``dac_data[0]`` with
+             ``dac_clk`` in the middle, IOVDD, then VDD and VSS beside the notch
+East   17    IOVSS, 13 ADC pads from ``adc_data[0]`` to ``adc_data[11]`` with
+             ``adc_clk`` in the middle, IOVDD, then VDD and VSS beside the notch
+South  15    VDD, VSS, IOVDD, 4 ring pads, VDD, VSS, 5 JTAG pads, IOVSS
+West   9     IOVDD, IOVSS, IOVSS, VSS, ``rst_n``, ``clk``, ``test_mode``, VDD,
+             IOVDD
 =====  ====  ==================================================================
 
-Each converter bus has an IOVDD and IOVSS pair beside it. The DAC pads lie
-within the width of the north arm and the ADC pads within the height of the
-east arm, next to the logic that drives and captures them. The complete pad
-list with instance names is in the integration notes.
+Each converter group has an IOVSS pad at one end and an IOVDD pad at the
+other. The DAC pads lie within the width of the north arm and the ADC pads
+within the height of the east arm, next to the logic that drives and captures
+them. The complete pad list with instance names is in the integration notes.
 
 8.4 Size estimate
 -----------------

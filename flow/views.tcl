@@ -33,18 +33,41 @@ foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_$sram_corner.lib
 }
 
+# A warning from the SPEF or SDC reader means names that the final database
+# does not hold, and a view built past it would be wrong without notice
+proc read_cleanly {what command} {
+    utl::teeStringBegin
+    set failed [catch {uplevel 1 $command} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error "views: $what does not read: $message"
+    }
+    if {[regexp {(WARNING|ERROR) (STA|ORD)-\d+} $log]} {
+        error "views: $what does not read cleanly against the final database"
+    }
+}
+
 read_db $final_dir/final.odb
-read_spef $final_dir/final_$corner.spef
+read_cleanly "final_$corner.spef" {read_spef $final_dir/final_$corner.spef}
 file copy -force $final_dir/final_$corner.spef $views_dir/shrikebill_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
 
-# The functional mode stands for the chip in its system
-set ::clock_tree_built 1
-set mode func
-read_sdc flow/sdc/func.sdc
+# The functional mode stands for the chip in its system. Its flat constraints
+# are read without the board driver, because write_timing_model counts an
+# input's driving cell into every arc from that input.
+set source [open $views_dir/shrikebill_func.sdc]
+set lines [split [read $source] \n]
+close $source
+set model_sdc [file tempfile model_sdc_path]
+puts $model_sdc [join [lsearch -all -inline -not -glob $lines {set_driving_cell *}] \n]
+close $model_sdc
+
+read_cleanly "the flat func constraints" {read_sdc $model_sdc_path}
+file delete $model_sdc_path
+
 write_timing_model -library_name shrikebill_$corner -cell_name shrikebill $views_dir/shrikebill_$corner.lib
 
 # ----------------------------------------------------------------------------
@@ -53,6 +76,9 @@ write_timing_model -library_name shrikebill_$corner -cell_name shrikebill $views
 
 if {$corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/shrikebill.lef
-    write_verilog $views_dir/shrikebill.v
-    write_sdc $views_dir/shrikebill_func.sdc
+
+    # Fillers hold no devices, so neither netlist lists them
+    set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+    write_verilog -remove_cells $fillers $views_dir/shrikebill.v
+    write_verilog -include_pwr_gnd -remove_cells $fillers $views_dir/shrikebill_pg.v
 }

@@ -29,8 +29,10 @@ proc master_of {inst} {
     return [[$inst getMaster] getName]
 }
 
+# Hold repair puts delay cells into shift paths, which pass data like buffers
 proc is_buffer {inst} {
-    return [string match sg13g2_buf_* [master_of $inst]]
+    set master [master_of $inst]
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate4sd* $master]}]
 }
 
 proc buffer_root {net} {
@@ -62,7 +64,7 @@ proc tree_name {root} {
     for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
-            set driver [driver_of $net]
+            set driver [driver_of [buffer_root $net]]
             if {$driver eq ""} continue
             set inst [$driver getInst]
             if {[master_of $inst] eq "sg13g2_IOPadIn" && [$inst getName] ne "pad_clk.u_cell"} {
@@ -96,18 +98,21 @@ proc scan_loads {net} {
     return $loads
 }
 
-# Whether a net reaches a pin through at most a few gates
+# Whether a net reaches a pin through at most a few gates. Buffers and delay
+# cells are not counted, since hold repair strings them before the DAC pads.
 proc reaches {net target depth} {
     foreach iterm [$net getITerms] {
         if {$iterm eq $target} { return 1 }
     }
-    if {$depth == 0} { return 0 }
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
         if {[$inst findITerm CLK] ne "NULL" || [$inst isPad] || [$inst isBlock]} continue
+        if {[string match sg13g2_antenna* [master_of $inst]]} continue
+        set left [expr {[is_buffer $inst] ? $depth : $depth - 1}]
+        if {$left < 0} continue
         set output [$inst getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL" && [reaches [$output getNet] $target [expr {$depth - 1}]]} {
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [reaches [$output getNet] $target $left]} {
             return 1
         }
     }

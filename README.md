@@ -74,6 +74,7 @@ The flow:
     make scan           # scan chains stitched by placement
     make route          # clock trees, global and detailed routing
     make gds            # final database, parasitics, GDS with seal ring and fill
+    make handoff        # GDS, LEF, Liberty, netlists, SPEF and SDC with a manifest
     make signoff        # everything above, the signoff command and the own checks
     make check-floorplan check-scan reset-xcheck
 
@@ -84,6 +85,6 @@ from committed files.
 
 - `doc/specification.rst`: the specification, with floorplan and clocking
 - `doc/interface.rst`: ports, registers, resets and request outcomes
-- `doc/integration.rst`: integration notes, pad list and tester description
+- `doc/integration.rst`: integration notes, pad list, tester description and hand-off views
 - `doc/design_review.rst`: review findings and what covers each
 - `runs/runs.rst`: the run table and a record of each deciding run
