@@ -18,6 +18,7 @@
     "rtl/sram_2p_512x32.sv",
     "rtl/sram_1p_256x48.sv",
     "rtl/sram_1p_512x32.sv",
+    "rtl/macro_observer.sv",
     "rtl/input_fifo.sv",
     "rtl/output_buffer.sv",
     "rtl/ddr_launch.sv",

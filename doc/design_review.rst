@@ -12,9 +12,10 @@ DR-1 to DR-11 come from that review. A second review of the changed clocking
 and output timing found SR-1 and SR-2, and SP-1 was found while the
 specification was written. The change from 24 to 12 active taps after the
 trial synthesis was reviewed in the same way, which gave TR-1 to TR-6. TR-7
-came from the timing of the first clock tree. Each fix below is built into
-the design, and the last column names the testbench run or sign-off check
-that covers it.
+came from the timing of the first clock tree, and CR-4 is a later finding on
+production test that closes TR-4. Each fix below is built into the design,
+and the last column names the testbench run or sign-off check that covers
+it.
 
 The findings are listed below.
 
@@ -196,10 +197,8 @@ The findings are listed below.
        box, nor by BIST, which uses the BIST port. A stuck address bit of a
        delay-line copy passes production test.
      - medium
-     - Open. The suggested fix is a functional-port write and read-back
-       step in the clear pass, or observe flops on the functional inputs in
-       test mode.
-     - not covered; listed as open
+     - Closed by CR-4, which observes the functional inputs in scan capture.
+     - see CR-4
    * - TR-5
      - In scan shift the macro enables come from scan flops, so macros were
        accessed at random and ``*_BIST_EN`` toggled with enables high.
@@ -228,6 +227,25 @@ The findings are listed below.
        of the ``tck`` tree, inside the 0.6 ns skew limit.
      - ``tap`` and ``bist`` timing at the slow corner, ``test=tap_bist``,
        own skew script
+   * - CR-4
+     - Scan ends at the macros, BIST uses their BIST ports, and in test mode
+       the memory enables are held low. With bit 0 of the delay-line write
+       address stuck at 1, every write of an even address lands one word up,
+       and no scan pattern or BIST run shows it. The same holds for every
+       functional input of every macro and for the logic between the last
+       flop and the pin.
+     - medium
+     - Each functional input net that logic drives is folded by chains of
+       kit XOR cells into 4 or 8 observation flops per port on ``clk``,
+       which capture in every cycle and are scanned like any other flop
+       (specification, section 7.4). The copies share one write bus and one
+       observer for port A. Tied inputs, the ``test_mode`` gates on the
+       enables, the port switch inside each macro and the path from the
+       observer's branch to the pin, with any buffers that placement puts
+       on it, stay unobserved.
+     - a capture simulation of the scanned netlist that forces a fault on
+       one address, data and enable bit of each macro and compares the
+       unloaded data (not yet written)
 
 2 Requirements
 ==============

@@ -732,6 +732,62 @@ copy. The macros forbid any access in the cycle before and the cycle after
    datapath, so the datapath reset has no gap and lasts until the ring
    releases it.
 
+7.4 Macro input observation
+---------------------------
+
+Scan ends at the SRAM macros, and BIST reaches them through their BIST ports,
+so neither tests the functional inputs of the macros or the logic that drives
+them. Each of these inputs is therefore folded by XOR into observation flops
+(``macro_observer``) in the ``clk`` domain, which scan captures like any other
+flop. Bit i of an observer's word goes to flop i mod N, where N is the number
+of flops, so flop k holds the XOR of bits k, k + N, k + 2N and so on. The
+observers are listed below, with each word given from bit 0 up and each field
+entered from its own bit 0.
+
+===========================================  ========================  ============================================  ====  =====
+Observer, inside ``u_core``                  Macro port                Word from bit 0                               Bits  Flops
+===========================================  ========================  ============================================  ====  =====
+``u_delay_line.u_write_observer``            port A of every copy      ``A_WEN``, ``A_ADDR``, ``A_DIN[23:0]``        34    8
+``u_delay_line.dl_copy[c].u_read_observer``  port B of ``dl_copy[c]``  ``B_REN``, ``B_ADDR``                         10    4
+``u_path_estimator.u_corr_even_observer``    ``corr_even``             ``MEN``, ``WEN``, ``REN``, ``ADDR``, ``DIN``  59    8
+``u_path_estimator.u_corr_odd_observer``     ``corr_odd``              ``MEN``, ``WEN``, ``REN``, ``ADDR``, ``DIN``  59    8
+``u_path_estimator.u_mag_store_observer``    ``mag_store``             ``MEN``, ``WEN``, ``REN``, ``ADDR``, ``DIN``  44    8
+===========================================  ========================  ============================================  ====  =====
+
+At 12 taps this makes 44 flops and 182 XOR cells. The copies share one write
+bus, so port A of all of them is observed once. On a copy the write enable
+drives both ``A_MEN`` and ``A_WEN``, and the read enable both ``B_MEN`` and
+``B_REN``. Flop k of an observer is ``parity[k]``, and its chain
+``chain[k]`` starts from bit k and adds one bit per ``sg13g2_xor2_1`` cell.
+
+Each observed net is the one that drives the macro pin, taken ahead of the
+``test_mode`` gate on the memory enable and ahead of the switch between the
+functional and BIST ports inside the macro. The chains are kit cells because
+synthesis would otherwise rebuild the logic in front of a pin separately for
+the observer, and a fault on the net that reaches the pin would then go
+unseen. In capture each flop takes the XOR of its inputs as the loaded
+pattern sets them, so a stuck-at fault on an observed net flips exactly one
+unloaded bit whenever the pattern drives that net to the other value.
+
+The flops capture in every ``clk`` cycle, in functional mode too. Nothing
+reads them, so their content never reaches the function, and a capture
+enable would only add a multiplexer to each flop. They are reset by the
+``clk`` domain reset alone, like the read-data flops at the macro pins, and
+synthesis keeps them through a keep attribute.
+
+Some faults at the macro interface remain outside both scan and BIST:
+
+- the inputs tied to a constant in functional use (``A_REN``, ``A_BM`` and
+  ``A_DIN[31:24]`` of each copy, ``B_WEN``, ``B_DIN`` and ``B_BM`` of each
+  copy, ``BM`` of the single-port macros, and every ``*_DLY``), which have no
+  logic in front of them
+- the outputs of the ``test_mode`` gates on ``*_MEN``, which are low
+  throughout test mode
+- the functional side of the port switch inside each macro, because BIST
+  passes through the BIST side of that switch alone
+- the path from the point where the observer branches off to the macro pin,
+  with any buffer or hold delay cell that the flow places on it
+
 8 Floorplan
 ===========
 
