@@ -53,7 +53,7 @@ define stage
 	fi
 endef
 
-STAGE_FILES = flow/common.tcl $(SDC_FILE)
+STAGE_FILES = flow/common.tcl $(sort $(wildcard flow/sdc/*.sdc))
 
 synth:
 	$(call stage,synth,$(SYNTH_NETLIST),design.json $(RTL_FILES) flow/config.mk $(SDC_FILE),\
@@ -104,6 +104,10 @@ reset-xcheck: synth
 
 # Database that the clock tree starts from
 CTS_INPUT ?= scanned
+
+# Repair after the tree, one mode at a time, the test modes first since their
+# hold repair puts the most delay into shared paths
+REPAIR_MODES := shift capture func tap bist
 FINAL_DIR := $(BUILD_DIR)/final
 VIEWS_DIR := $(BUILD_DIR)/views
 MODES     := func bist tap shift capture
@@ -111,8 +115,12 @@ MODES     := func bist tap shift capture
 export CTS_INPUT FINAL_DIR VIEWS_DIR
 
 cts: $(if $(filter scanned,$(CTS_INPUT)),scan,place)
-	$(call stage,cts,$(BUILD_DIR)/cts.odb,$(BUILD_DIR)/$(CTS_INPUT).odb $(STAGE_FILES) flow/cts.tcl,\
-	    $(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,$(BUILD_DIR)/cts.odb,$(BUILD_DIR)/$(CTS_INPUT).odb $(STAGE_FILES) flow/cts.tcl flow/cts_repair.tcl,\
+	    $(OPENROAD) flow/cts.tcl && input=cts_tree && \
+	    for mode in $(REPAIR_MODES); do \
+	        MODE=$$mode INPUT=$$input OUTPUT=cts_$$mode $(OPENROAD) flow/cts_repair.tcl || exit 1; input=cts_$$mode; \
+	    done && \
+	    MODE=all INPUT=$$input OUTPUT=cts $(OPENROAD) flow/cts_repair.tcl)
 	@cat $(BUILD_DIR)/reports/cts.txt
 
 global-route: cts

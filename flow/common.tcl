@@ -33,36 +33,83 @@ proc read_physical_views {} {
 # Corners
 # ----------------------------------------------------------------------------
 
-define_corners slow fast
-
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-
 # The SRAM kit has no -40 C view, so the fast corner takes its -55 C one
+set corner_libraries(slow) [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set corner_libraries(fast) [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach master $sram_masters {
-    read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+    lappend corner_libraries(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    lappend corner_libraries(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
+foreach corner {slow fast} {
+    foreach library $corner_libraries($corner) { read_liberty $library }
+}
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# Up to the clock tree the flow times one merged mode, with the test pins
+# free, in the scenes slow and fast. From the tree on it times the sign-off
+# modes themselves, one scene per mode and corner (func_slow and so on), so
+# that repair works against the constraints that sign-off reads.
+set signoff_modes {func bist tap shift capture}
+set flow_modes    flow
+
+proc mode_sdc {mode} {
+    global sdc_file
+    return [expr {$mode eq "flow" ? $sdc_file : "flow/sdc/$mode.sdc"}]
+}
+
+proc scene_name {mode corner} {
+    return [expr {$mode eq "flow" ? $corner : "${mode}_$corner"}]
+}
+
+proc flow_scenes {} {
+    global flow_modes
+    set scenes {}
+    foreach mode $flow_modes {
+        foreach corner {slow fast} { lappend scenes [scene_name $mode $corner] }
+    }
+    return $scenes
+}
+
+# Any warning from the SDC, such as a name that matches nothing, stops the flow.
+# Parasitics read by name for a corner go into that corner's scenes.
+proc read_constraints {{parasitics {}}} {
+    global flow_modes corner_libraries
+
+    # The converter output hold is balanced by hand after the tree, so the
+    # converter constraints drop its check in the sign-off modes
+    set ::flow_balances_dac_hold [expr {$flow_modes ne "flow"}]
+    foreach mode $flow_modes {
+        set file [mode_sdc $mode]
+        utl::teeStringBegin
+        set failed [catch {read_sdc -mode $mode $file} message]
+        set log [utl::teeStringEnd]
+        if {$failed || [regexp {(WARNING|ERROR) STA-\d+} $log]} {
+            error "constraints: $file does not read cleanly $message"
+        }
+    }
+    foreach mode $flow_modes {
+        foreach corner {slow fast} {
+            set spef [expr {[dict exists $parasitics $corner] ? [list -spef [dict get $parasitics $corner]] : {}}]
+            define_scene [scene_name $mode $corner] -mode $mode -liberty $corner_libraries($corner) {*}$spef
+        }
+    }
+}
+
 
 # ----------------------------------------------------------------------------
 # Design database
 # ----------------------------------------------------------------------------
 
-# Any warning from the SDC, such as a name that matches nothing, stops the flow
-proc read_constraints {} {
-    global sdc_file
-    utl::teeStringBegin
-    set failed [catch {read_sdc $sdc_file} message]
-    set log [utl::teeStringEnd]
-    if {$failed || [regexp {(WARNING|ERROR) STA-\d+} $log]} {
-        error "constraints: $sdc_file does not read cleanly $message"
-    }
-}
-
-proc load_stage {name} {
-    global build_dir platform_dir
+proc load_stage {name {modes flow}} {
+    global build_dir platform_dir flow_modes
+    set flow_modes $modes
     read_db $build_dir/$name.odb
     read_constraints
     source $platform_dir/setRC.tcl
@@ -71,6 +118,22 @@ proc load_stage {name} {
 proc write_stage {name} {
     global build_dir
     write_db $build_dir/$name.odb
+}
+
+# Worst and total slack of each scene, one line each
+proc report_scenes {file title} {
+    global flow_modes
+    puts $file $title
+    foreach mode $flow_modes {
+        foreach corner {slow fast} {
+            set scene [sta::find_scene [scene_name $mode $corner]]
+            foreach {check side} {setup max hold min} {
+                puts $file [format "  %-32s %10s ns %12s ns" "$mode $corner $check WNS, TNS" \
+                    [sta::format_time [sta::worst_slack_scene $scene $side] 3] \
+                    [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 3]]
+            }
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -81,8 +81,11 @@ foreach switch {u_adc_switch u_ring_switch u_tck_switch} {
 }
 
 # The kit's fanout limit of 8 holds on clock nets too, so leaves take at most
-# eight sinks. Buffers of drive 4 and 8 keep the pad loads small.
+# eight sinks. Buffers of drive 4 and 8 keep the pad loads small. The trees
+# take no non-default rule, because repair in the next session cannot undo a
+# move on a net that has one (ODB-0445).
 clock_tree_synthesis \
+    -apply_ndr none \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -root_buf sg13g2_buf_8 \
     -sink_clustering_enable \
@@ -262,7 +265,7 @@ proc pad_branch {inputs count} {
     lassign [location [lindex $inputs 0]] x y
     for {set i 0} {$i < $count} {incr i} {
         set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name clock_delay \
-            -net_name clock_delay -location [list [microns $x] [microns $y]]]
+            -net_name clock_delay_net -location [list [microns $x] [microns $y]]]
         set loads [get_pins [get_full_name $buffer]/A]
     }
 }
@@ -640,7 +643,7 @@ for {set round 0} {$round < 4} {incr round} {
         set loads $input
         for {set i 0} {$i < $count} {incr i} {
             set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads -buffer_name dac_delay \
-                -net_name dac_delay -location [list [clamp [microns $x] [expr {$core_x0 + 5}] [expr {$core_x1 - 5}]] \
+                -net_name dac_delay_net -location [list [clamp [microns $x] [expr {$core_x0 + 5}] [expr {$core_x1 - 5}]] \
                                                     [clamp [microns $y] [expr {$core_y0 + 5}] [expr {$core_y1 - 5}]]]]
             set loads [get_pins [get_full_name $cell]/A]
             incr delay_cells
@@ -663,80 +666,27 @@ elapsed "converter output hold"
 unset_case_analysis $test_enables
 
 # ----------------------------------------------------------------------------
-# Propagated clocks
+# Converter input split
 # ----------------------------------------------------------------------------
 
-# Port delays now refer to the mean register arrival of each tree
-set ::clock_tree_built 1
-read_constraints
-
-# The converter output hold was balanced above, one corner at a time
-set_false_path -hold -to [get_ports {dac_data[*]}]
+# Each ADC pin feeds a rising-edge and a falling-edge capture flop, which need
+# different hold delays against the pin's clock. In the scan modes the
+# falling-edge flop has only the 4 ns from the tester's latest edge to the
+# falling clk edge, so a delay for the rising-edge flop must not lie in its
+# path. Each flop gets a buffer of its own, and hold repair pads the branches
+# apart.
+set split_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match {u_core.u_conv_if.capture_[iq]*} [$inst getName]]} continue
+    set data [$inst findITerm D]
+    lassign [location $data] x y
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [sta_pin $data] -buffer_name adc_branch \
+        -net_name adc_branch_net -location [list [microns $x] [microns $y]]
+    incr split_buffers
+}
+puts "cts: $split_buffers converter capture branches split"
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-estimate_parasitics -placement
-
-report_clock_latency > $reports/cts_latency.txt
-report_checks -path_delay max -group_path_count 1 -format end > $reports/cts_before_repair.txt
-report_checks -path_delay min -group_path_count 1 -format end >> $reports/cts_before_repair.txt
-puts "after the tree: setup [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
-      hold [sta::format_time [sta::worst_slack_cmd min] 3] ns"
-
-# ----------------------------------------------------------------------------
-# Timing repair
-# ----------------------------------------------------------------------------
-
-# Setup reads about 0.6 ns worse at global routing than on placement
-# estimates, so the tree's repair keeps a margin
-repair_timing -setup -setup_margin 0.3 -skip_last_gasp -repair_tns 100
-elapsed "setup repair"
-
-# A little hold margin covers the step from estimated to extracted wires
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-elapsed "hold repair"
-
-detailed_placement
-optimize_mirroring
 check_placement -verbose
-elapsed "detailed placement"
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-
-set cell_area 0.0
-set hold_area 0.0
-set clock_cells 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isCore]} continue
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} { set hold_area [expr {$hold_area + $area}] }
-    if {[regexp {^(clkbuf|clkload|clock_delay|switch_driver)} [$inst getName]]} { incr clock_cells }
-}
-
-set report [open $reports/cts.txt w]
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    foreach {check side} {setup max hold min} {
-        puts $report [format "%-34s %10s ns" "$corner $check WNS" [sta::format_time [sta::worst_slack_scene $scene $side] 3]]
-        puts $report [format "%-34s %10s ns" "$corner $check TNS" [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 3]]
-    }
-}
-puts $report [format "%-34s %10.0f um2" "standard cell area" $cell_area]
-puts $report [format "%-34s %10.2f %%" "hold buffer share" [expr {100.0 * $hold_area / $cell_area}]]
-puts $report [format "%-34s %10d" "clock tree cells" $clock_cells]
-puts $report [format "%-34s %10d" "converter output delay cells" $delay_cells]
-close $report
-puts [exec cat $reports/cts.txt]
-
-report_checks -path_delay max -group_path_count 1 -format end > $reports/cts_timing.txt
-report_checks -path_delay min -group_path_count 1 -format end >> $reports/cts_timing.txt
-report_checks -path_delay max -scenes slow -fields {fanout cap slew} >> $reports/cts_timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/cts_timing.txt
-
-write_stage cts
+write_stage cts_tree

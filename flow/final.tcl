@@ -5,8 +5,12 @@
 
 source [file dirname [info script]]/common.tcl
 
+# The modes are read once the parasitics exist, since each scene takes its
+# corner's SPEF when it is defined
 set ::clock_tree_built 1
-load_stage routed
+set flow_modes $signoff_modes
+read_db $build_dir/routed.odb
+source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
 set reports $build_dir/reports
@@ -59,25 +63,16 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 unset text
 
 foreach corner {slow fast} {
-    read_spef -corner $corner $final_dir/final_$corner.spef
+    read_spef -name $corner $final_dir/final_$corner.spef
 }
+read_constraints {slow slow fast fast}
 
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
 
-# The converter output hold is judged one corner at a time by sign-off
-set_false_path -hold -to [get_ports {dac_data[*]}]
-
 set report [open $reports/final.txt w]
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    foreach {check side} {setup max hold min} {
-        puts $report [format "%-34s %10s ns %12s ns" "$corner $check WNS, TNS" \
-            [sta::format_time [sta::worst_slack_scene $scene $side] 3] \
-            [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 3]]
-    }
-}
+report_scenes $report "extracted parasitics"
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -92,8 +87,8 @@ puts [exec cat $reports/final.txt]
 
 report_checks -path_delay max -group_path_count 3 -format end > $reports/final_timing.txt
 report_checks -path_delay min -group_path_count 3 -format end >> $reports/final_timing.txt
-report_checks -path_delay max -scenes slow -fields {fanout cap slew} >> $reports/final_timing.txt
-report_checks -path_delay min -scenes fast -fields {fanout cap slew} >> $reports/final_timing.txt
+report_checks -path_delay max -scenes [flow_scenes] -fields {fanout cap slew} >> $reports/final_timing.txt
+report_checks -path_delay min -scenes [flow_scenes] -fields {fanout cap slew} >> $reports/final_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/final_timing.txt
 
 # ----------------------------------------------------------------------------

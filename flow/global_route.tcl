@@ -6,7 +6,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-load_stage cts
+load_stage cts $signoff_modes
 
 set block [ord::get_db_block]
 set reports $build_dir/reports
@@ -20,21 +20,10 @@ proc elapsed {step} {
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# The converter output hold was balanced one corner at a time after the tree
-set_false_path -hold -to [get_ports {dac_data[*]}]
-
 proc report_slack {title} {
     global reports
     set file [open $reports/route.txt a]
-    puts $file $title
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        foreach {check side} {setup max hold min} {
-            puts $file [format "  %-32s %10s ns %12s ns" "$corner $check WNS, TNS" \
-                [sta::format_time [sta::worst_slack_scene $scene $side] 3] \
-                [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 3]]
-        }
-    }
+    report_scenes $file $title
     close $file
 }
 file delete $reports/route.txt $reports/congestion.rpt $reports/congestion_repaired.rpt
@@ -105,7 +94,10 @@ global_route -end_incremental -allow_congestion
 elapsed "design repair"
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -repair_tns 100
+# Extracted wires after detailed routing read up to 0.4 ns worse on the
+# longest register paths than global routing (run 005), so repair keeps
+# that margin
+repair_timing -setup -setup_margin 0.4 -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
@@ -138,7 +130,7 @@ if {[file exists $reports/congestion_repaired.rpt]} {
     }
 }
 set internal [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
-    -path_delay max -scenes slow -sort_by_slack -group_path_count 1]
+    -path_delay max -scenes func_slow -sort_by_slack -group_path_count 1]
 set internal_wns [[lindex $internal 0] slack]
 
 report_checks -path_delay max -group_path_count 3 -format end > $reports/route_global_timing.txt

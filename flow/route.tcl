@@ -6,7 +6,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-load_stage route_global
+load_stage route_global $signoff_modes
 
 set block [ord::get_db_block]
 set reports $build_dir/reports
@@ -18,7 +18,6 @@ proc elapsed {step} {
 }
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set_false_path -hold -to [get_ports {dac_data[*]}]
 file delete $reports/route_drc.rpt $reports/route_antennas.txt
 
 # ----------------------------------------------------------------------------

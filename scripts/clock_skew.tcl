@@ -24,7 +24,7 @@ if {$parasitics eq "spef"} {
             exit 1
         }
         utl::teeStringBegin
-        set failed [catch {read_spef -corner $corner $spef} message]
+        set failed [catch {read_spef -name $corner $spef} message]
         set log [utl::teeStringEnd]
         if {$failed || [regexp {(WARNING|ERROR) STA-\d+} $log]} {
             if {$failed} { puts $message }
@@ -32,16 +32,21 @@ if {$parasitics eq "spef"} {
             exit 1
         }
     }
-} elseif {$parasitics eq "placement"} {
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
-} else {
+} elseif {$parasitics ne "placement"} {
     puts "FAIL  $mode: unknown parasitics source $parasitics"
     exit 1
 }
 
+# One mode, in a scene for each corner
 set ::clock_tree_built 1
-read_sdc flow/sdc/$mode.sdc
+set flow_modes [list $mode]
+if {$parasitics eq "spef"} {
+    read_constraints {slow slow fast fast}
+} else {
+    read_constraints
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+}
 sta::find_timing
 
 # ----------------------------------------------------------------------------

@@ -69,9 +69,10 @@ sdc  = ["flow/sdc/capture.sdc"]
 # Tester pins in test mode beside the scan pins
 # ----------------------------------------------------------------------------
 
-# In shift and capture every signal pin is driven or strobed by the tester at
-# 25 MHz, so the pins that the specification budgets only in functional modes
-# take the scan pins' 16 ns.
+# In shift and capture every signal pin but the forwarded dac_clk is driven
+# or strobed by the tester at 25 MHz, so the pins that the specification
+# budgets only in functional modes take the scan pins' 16 ns. tdi, tms and
+# tdo count them from the falling edge of clk, as a TAP session does from tck.
 [[timing.port]]
 name     = "ring_in"
 modes    = ["shift", "capture"]
@@ -104,11 +105,6 @@ output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name      = "tdo"
-modes     = ["shift", "capture"]
-output_ns = [0.0, 16.0]
-
-[[timing.port]]
-name      = "dac_clk"
 modes     = ["shift", "capture"]
 output_ns = [0.0, 16.0]
 

@@ -13,7 +13,11 @@ source flow/sdc/test_clocks.sdc
 set_case_analysis 1 [get_ports test_mode]
 # scan enable from the tester
 set_case_analysis 0 [get_ports {adc_data[8]}]
-# trst_n is unused in test mode, where rst_n resets the TAP
-set_case_analysis 1 [get_ports trst_n]
+# the tester holds trst_n low, and test mode masks it, since rst_n resets
+# the TAP there
+set_case_analysis 0 [get_ports trst_n]
 
 source flow/sdc/scan.sdc
+
+# The functional clocks still reach their own halves of the clock switches
+source flow/sdc/crossings.sdc

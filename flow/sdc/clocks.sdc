@@ -23,9 +23,12 @@ create_clock -name ring_clk -period 50.0        [get_ports ring_clk]
 create_clock -name tck      -period 100.0       [get_ports tck]
 
 # dac_clk is the converter tree forwarded through its pad, so the DAC data
-# are timed against the clock as it leaves the chip.
+# are timed against the clock as it leaves the chip. In shift and capture
+# that tree carries clk, which the pad forwards as well.
 if {$mode ni {shift capture}} {
   create_generated_clock -name dac_clk -source [get_ports adc_clk] -divide_by 1 [get_ports dac_clk]
+} else {
+  create_generated_clock -name dac_clk -source [get_ports clk] -master_clock clk -divide_by 1 [get_ports dac_clk]
 }
 
 # ----------------------------------------------------------------------------
@@ -39,6 +42,8 @@ set_clock_uncertainty -setup 3.0   [get_clocks tck]
 set_clock_uncertainty -hold  0.05  [all_clocks]
 if {$mode ni {shift capture}} {
   set_clock_uncertainty -setup 3.282 [get_clocks dac_clk]
+} else {
+  set_clock_uncertainty -setup $clk_setup_margin [get_clocks dac_clk]
 }
 
 # ----------------------------------------------------------------------------

@@ -20,6 +20,13 @@ set_output_delay -clock dac_clk -min -3.0 $dac_outputs
 set_output_delay -clock dac_clk -clock_fall -max 25.0 -add_delay $dac_outputs
 set_output_delay -clock dac_clk -clock_fall -min -3.0 -add_delay $dac_outputs
 
+# With both corners in one session the flow gives the forwarded clock the
+# slow corner's latency, so it balances this hold by hand, one corner at a
+# time, and drops the check. Sign-off times each corner on its own.
+if {[info exists ::flow_balances_dac_hold] && $::flow_balances_dac_hold} {
+  set_false_path -hold -to $dac_outputs
+}
+
 # Outside test mode the scan inputs reach the chain heads on other trees only
 # through scan data pins, which scan enable ignores, so they are bounded like
 # a crossing.

@@ -19,5 +19,15 @@ bound_crossing tck      clk      8.0
 bound_crossing clk      tck      8.0
 
 # Asynchronous resets reach their synchronizers within one core period
-set_max_delay 8.0 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+if {$mode ni {shift capture}} {
+  set_max_delay 8.0 -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}
+
+# In shift and capture rst_n is a tester pin timed against clk. It also
+# clears the functional halves of the clock switches, which test mode holds
+# off, so there it is bounded by one test clock period.
+if {$mode in {shift capture}} {
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {adc_clk ring_clk tck}]
+  set_false_path -hold -from [get_ports rst_n] -to [get_clocks {adc_clk ring_clk tck}]
+}

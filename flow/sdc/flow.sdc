@@ -3,8 +3,6 @@
 # Flow constraints for synthesis and placement
 # ----------------------------------------------------------------------------
 
-source /opt/signoff/sdc.tcl
-
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -50,54 +48,21 @@ foreach {from from_period} $domains {
 }
 
 # ----------------------------------------------------------------------------
-# Converter interface, per DDR edge
+# Interfaces
 # ----------------------------------------------------------------------------
 
-set adc_data [get_ports {adc_data[*]}]
-set dac_data [get_ports {dac_data[*]}]
-
-set outside [at_mean_arrival adc_clk]
-set_input_delay {*}$outside -max 24.0 $adc_data
-set_input_delay {*}$outside -min 0.0  $adc_data
-set_input_delay {*}$outside -clock_fall -add_delay -max 24.0 $adc_data
-set_input_delay {*}$outside -clock_fall -add_delay -min 0.0  $adc_data
-
-set_output_delay -clock dac_clk -max 25.0 $dac_data
-set_output_delay -clock dac_clk -min -3.0 $dac_data
-set_output_delay -clock dac_clk -clock_fall -add_delay -max 25.0 $dac_data
-set_output_delay -clock dac_clk -clock_fall -add_delay -min -3.0 $dac_data
-
-# ----------------------------------------------------------------------------
-# Register ring
-# ----------------------------------------------------------------------------
-
-set outside [at_mean_arrival ring_clk]
-set_input_delay  {*}$outside -max 22.0 [get_ports {ring_in ring_load}]
-set_input_delay  {*}$outside -min 0.0  [get_ports {ring_in ring_load}]
-set_output_delay {*}$outside -max 24.0 [get_ports ring_out]
-set_output_delay {*}$outside -min 0.0  [get_ports ring_out]
-
-# ----------------------------------------------------------------------------
-# JTAG
-# ----------------------------------------------------------------------------
-
-# The tester drives tdi and tms from the falling edge of tck and strobes tdo
-# on the next falling edge, so both delays count from the falling edge.
-set outside [at_mean_arrival tck]
-set_input_delay  {*}$outside -clock_fall -max 45.0 [get_ports {tdi tms}]
-set_input_delay  {*}$outside -clock_fall -min 0.0  [get_ports {tdi tms}]
-set_output_delay {*}$outside -clock_fall -max 45.0 [get_ports tdo]
-set_output_delay {*}$outside -clock_fall -min 0.0  [get_ports tdo]
+# The port delays are those of the sign-off modes, counted from each clock at
+# its pin, so that repair after the tree sees the same port paths
+source flow/sdc/converter.sdc
+source flow/sdc/ring.sdc
+source flow/sdc/jtag.sdc
 
 # ----------------------------------------------------------------------------
 # Resets and test mode
 # ----------------------------------------------------------------------------
 
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside 0.0 [get_ports {rst_n test_mode}]
-
-set outside [at_mean_arrival tck]
-set_input_delay {*}$outside 0.0 [get_ports trst_n]
+set_input_delay -clock clk 0.0 [get_ports {rst_n test_mode}]
+set_input_delay -clock tck 0.0 [get_ports trst_n]
 
 # ----------------------------------------------------------------------------
 # Test pins
@@ -110,12 +75,6 @@ set_false_path -from [get_ports test_mode] -to [get_ports {dac_data[*]}]
 # adc_data[8] is the scan enable in test mode, where it is timed against the
 # 40 ns shift clock in the scan modes, not against the functional clocks
 set_false_path -from [get_ports {adc_data[8]}] -to [get_clocks {clk ring_clk tck}]
-
-# Outside test mode the scan inputs reach chain heads on other trees only
-# through scan data pins, so they are bounded like a crossing
-set scan_inputs [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7]}]
-set_max_delay 40.0 -ignore_clock_latency -from $scan_inputs -to [get_clocks {clk ring_clk tck}]
-set_false_path -hold -from $scan_inputs -to [get_clocks {clk ring_clk tck}]
 
 # The last flops of the chains on the clk trees drive the DAC pins only in
 # test mode, where the 40 ns scan modes time them
