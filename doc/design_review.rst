@@ -12,7 +12,8 @@ DR-1 to DR-11 come from that review. A second review of the changed clocking
 and output timing found SR-1 and SR-2, and SP-1 was found while the
 specification was written. The change from 24 to 12 active taps after the
 trial synthesis was reviewed in the same way, which gave TR-1 to TR-6. TR-7
-came from the timing of the first clock tree, and CR-4 is a later finding on
+came from the timing of the first clock tree. CR-2 was filed against the
+testbench's selection runs after RTL freeze, and CR-4 is a later finding on
 production test that closes TR-4. Each fix below is built into the design,
 and the last column names the testbench run or sign-off check that covers
 it.
@@ -55,11 +56,8 @@ The findings are listed below.
      - high
      - The estimator correlates r[m], the input before subtraction.
      - ``test=hold_path`` (one echo held for 20 dump periods, its tap never
-       leaves its lag). The run passes with a chosen stimulus seed only: over
-       32 seeds the model, which the RTL matches sample for sample, keeps a
-       0.3 echo at lag 7 for 2,000 samples in 7 seeds. The fix removed the
-       fault named here, but selection at 12 taps stays weak and is listed
-       as open.
+       leaves its lag), and ``model/acceptance.py`` for holding at the reset
+       setting (CR-2)
    * - DR-4
      - A 90 degree phase of a 109 ns clock needs a 2x clock or a 27 ns delay
        line, and ``clk`` is asynchronous, so a centered ``dac_clk`` cannot be
@@ -227,6 +225,30 @@ The findings are listed below.
        of the ``tck`` tree, inside the 0.6 ns skew limit.
      - ``tap`` and ``bist`` timing at the slow corner, ``test=tap_bist``,
        own skew script
+   * - CR-2
+     - With EST at 0x035 the model kept a single 0.3 echo at lag 7 on its tap
+       for the first 2,000 samples in 8 of 32 stimulus seeds. Magnitudes
+       start from zero and the first odd dump integrates half a length, so
+       the first dumps compare lags at different points of the smoothing
+       ramp. The list turned over and released the echo's tap at the first
+       odd dump (9 seeds, samples 667 to 689) or the first even dump (15
+       seeds, 1,336 to 1,376). At 32 sweeps the echo's M is 1.62 times the
+       median empty lag, below the move limit of 1.70, so a released echo
+       cannot return by its own magnitude. At the end of 200,000 samples the
+       four echoes of the workload channel did not all hold taps in 22 of 32
+       seeds. The testbench's selection runs passed only with seeds and
+       settings chosen so that they pass, and asked for 3 dB.
+     - high
+     - EST resets to 0x138: 256 sweeps of integration, the longest, and a
+       move limit of 1.5 times the weakest entry, with the smoothing
+       unchanged. The echo's M is then 3.74 times the median, 2.2 times the
+       move limit. The specification (section 11) states acquisition and
+       depth for one echo at lag 7 and at lag 511 and for the workload
+       channel, from the model over seeds 1 to 32, with the worst seed's
+       figure guaranteed. The replay vectors use seed 1.
+     - ``model/acceptance.py`` (seeds 1 to 32, fails on any seed that misses
+       a guaranteed figure). The testbench's selection runs on seeds taken
+       by the same rule are open (``tap_selection`` in ``signoff/pending``).
    * - CR-4
      - Scan ends at the macros, BIST uses their BIST ports, and in test mode
        the memory enables are held low. With bit 0 of the delay-line write

@@ -167,11 +167,11 @@ below.
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
 | 0x02    | MU         | 3:0   | ``mu_shift``     | RW     | 12     | LMS step, as a right shift            |
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
-| 0x03    | EST        | 3:0   | ``integ_log2``   | RW     | 5      | integration length, 2^n sweeps        |
+| 0x03    | EST        | 3:0   | ``integ_log2``   | RW     | 8      | integration length, 2^n sweeps        |
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
 |         |            | 7:4   | ``smooth_shift`` | RW     | 3      | magnitude smoothing shift             |
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
-|         |            | 11:8  | ``hyst_shift``   | RW     | 0      | tap move hysteresis shift             |
+|         |            | 11:8  | ``hyst_shift``   | RW     | 1      | tap move hysteresis shift             |
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
 | 0x04    | MON        | 15:0  | ``threshold``    | RW     | 0xFFFF | mute threshold on P >> 8              |
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
@@ -192,7 +192,7 @@ below.
 | 0x10+t  | TAP_LAG[t] | 8:0   | ``lag``          | R      | 7+t    | lag of tap t, for t = 0 to 11         |
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
 
-The word reset values are 0x00C for CTRL, 0x035 for EST and 0x4FFFF for MON.
+The word reset values are 0x00C for CTRL, 0x138 for EST and 0x4FFFF for MON.
 With 12 taps, ID reads 0xEC0C01. A write to CTRL writes all fields, so the
 host keeps ``dp_hold``, ``adapt_en`` and ``select_en`` at their intended values
 when it sets ``mute_clear``. STATUS reads 0 for ``ready`` and ``mute`` while

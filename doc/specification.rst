@@ -969,3 +969,100 @@ exceeds the pads' Liberty limit of about 2.2 pF, so the pads' outside pins are
 listed as macro pins in the sign-off configuration. The project's scripts
 measure what the sign-off command does not: utilization, skew within each
 domain, the hold-buffer share, the scan chains, the notch and the pin sides.
+
+11 Echo cancellation performance
+================================
+
+11.1 Estimator setting
+----------------------
+
+A tap holds a lag only while the lag's smoothed magnitude M stands clear of
+the lags that carry no echo. Each lag is visited once in a sweep of 43 slots,
+so a dump of integration length L sums L products for it. An echo adds the
+same mean to each product, so its part of the sum grows with L, while the sum
+of an empty lag grows with the square root of L. The reset setting of EST
+(0x138) therefore integrates over the longest length the estimator allows,
+L = 256 sweeps (11,008 samples), smooths over about eight dumps
+(``smooth_shift`` = 3) and moves a tap when a new lag exceeds the weakest entry
+by half (``hyst_shift`` = 1).
+
+The table below compares this setting with a short integration for one 0.3
+echo at lag 7. Each figure is the model's mean over stimulus seeds 1 to 32,
+in units of the median M of the empty lags, taken once the smoothing has
+settled (samples 20,000 to 60,000 at L = 32 and 60,000 to 160,000 at
+L = 256).
+
+=========================================  =====================  =====================
+Quantity                                   EST = 0x035 (L = 32)   EST = 0x138 (L = 256)
+=========================================  =====================  =====================
+M of the echo's lag                        1.62                   3.74
+Largest M of an empty lag                  1.49                   1.67
+M of the weakest list entry, W             0.85                   1.12
+Move limit, W + (W >> ``hyst_shift``)      1.70                   1.68
+=========================================  =====================  =====================
+
+At L = 32 the echo lies below the move limit. A lag that has lost its tap
+cannot take one again by its own magnitude, and the start-up transient of
+section 11.2 decides which lags hold taps. At L = 256 the echo lies 2.2 times
+above the limit. The largest empty lags reach the limit, so empty lags still
+exchange the taps that carry no echo, while the echo kept its tap throughout
+in every seed.
+
+The model's source uses every carrier, so its samples are uncorrelated and
+the lags next to an echo carry no part of it (lags 6 and 8 read 0.99 to 1.01
+times the median). A source whose occupied band is narrower than the sample
+rate, such as a DVB-T channel, spreads part of an echo's magnitude onto its
+neighbours, which the figures of section 11.3 do not cover.
+
+11.2 Start-up
+-------------
+
+After ready every S starts at zero, so the first dumps of a lag give 1/8,
+15/64 and so on of its level, and the first odd dump has integrated only L/2
+sweeps (section 2.5). A lag dumped later in this ramp is compared with entries
+left earlier in it, so the list turns over in the first dump sweeps. At the
+reset setting the first odd dump falls in sweep 127 (slots 5,461 to 5,503),
+the first even dump in sweep 255 (slots 10,965 to 11,007) and the first
+odd dump of full length in sweep 383 (slots 16,469 to 16,511).
+
+Tap 0 starts at lag 7. In the three seeds where the turnover releases it, lag
+7 takes a tap again through its dump in slot 16,469, whose move lands at
+sample 16,472. Lag 511 is the last lag of a sweep, so it takes a tap at sample
+16,514 at the earliest.
+Each later chance of a lag comes one dump period of 11,008 samples after the
+last.
+
+11.3 Figures
+------------
+
+The figures are the model's, made by ``model/acceptance.py`` with 12 active
+taps, the reset settings and the model's OFDM source (QPSK on all 64 carriers,
+about 580 rms per component), over stimulus seeds 1 to 32 for every case. The
+workload channel holds four echoes, given as (lag, h) with h the complex gain
+from output to input: (7, 0.25), (23, 0.1 - 0.1j), (150, 0.15j) and
+(511, -0.2). Acquisition is the first sample, counted from the first sample
+after ready, from which every echo lag of the case holds a tap to the end of
+the run. Depth is the echo power at the input over the echo power left in the
+residual, measured over a window at the end of the run.
+
+The figures for each case are listed below. The guaranteed value is the worst
+seed's figure, with the depth rounded down to 0.1 dB, and the script fails
+when any seed misses one.
+
+======================  =======  =======  ===============  ===============  =======  ==========
+Case                    Run      Window   Acquisition      Acquisition      Depth    Depth
+                        samples  samples  median           guaranteed       median   guaranteed
+======================  =======  =======  ===============  ===============  =======  ==========
+One 0.3 echo, lag 7     80,000   20,000   0                16,472 (1.8 ms)  11.2 dB  10.7 dB
+One 0.3 echo, lag 511   80,000   20,000   16,514 (1.8 ms)  49,538 (5.4 ms)  11.0 dB  10.5 dB
+Workload channel        200,000  50,000   32,996 (3.6 ms)  88,036 (9.6 ms)  13.3 dB  12.8 dB
+======================  =======  =======  ===============  ===============  =======  ==========
+
+The depth is set by the gradient noise of the twelve adapting taps at
+``mu_shift`` = 12, not by the selection. The script runs in about six minutes
+on three cores, and ``--est`` runs it at another EST word.
+
+The replay vectors in ``tests/cases`` use stimulus seed 1. The workload vector
+runs at the reset setting, and the other vectors use an integration of 2 or 8
+sweeps, so that dumps and tap moves fall inside their 2,000 samples. They
+check the testbench's model bit for bit and carry no performance figure.

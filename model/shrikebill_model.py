@@ -40,9 +40,9 @@ MON  = 0x04
 RESET_SETTINGS = {
     "gain":          0x100,
     "mu_shift":      12,
-    "integ_log2":    5,
+    "integ_log2":    8,
     "smooth_shift":  3,
-    "hyst_shift":    0,
+    "hyst_shift":    1,
     "mon_threshold": 0xFFFF,
     "mon_shift":     4,
     "adapt_en":      1,
@@ -50,14 +50,15 @@ RESET_SETTINGS = {
 }
 
 # Settings for an echo about 10 dB below a full-scale OFDM input. With a
-# mu_shift under 12 the gradient noise of the taps exceeds the echo removed, and
-# a hyst_shift of 0 keeps the list still once the magnitudes have settled.
+# mu_shift under 12 the gradient noise of the taps exceeds the echo removed.
+# Integration over fewer than 256 sweeps leaves a 0.3 echo too close to the
+# empty lags for the selector to hold it.
 TRACKING_SETTINGS = {
     "gain":          0x100,
     "mu_shift":      12,
-    "integ_log2":    5,
+    "integ_log2":    8,
     "smooth_shift":  3,
-    "hyst_shift":    0,
+    "hyst_shift":    1,
     "mon_threshold": 0x0C00,
     "mon_shift":     4,
     "adapt_en":      1,
@@ -327,6 +328,9 @@ class ShrikebillModel:
 IDFT_POINTS   = 64
 CARRIER_LEVEL = 73
 TWIDDLE_BITS  = 14
+
+# Four-echo channel of the workload, (lag, h)
+WORKLOAD_ECHOES = [(7, 0.25), (23, 0.1 - 0.1j), (150, 0.15j), (511, -0.2)]
 
 
 def ofdm_source(count, seed=1):

@@ -175,9 +175,9 @@ module reg_ring #(
       select_en     <= 1'b1;
       gain          <= 12'h100;
       mu_shift      <= 4'hC;
-      integ_log2    <= 4'h5;
+      integ_log2    <= 4'h8;
       smooth_shift  <= 4'h3;
-      hyst_shift    <= 4'h0;
+      hyst_shift    <= 4'h1;
       mon_threshold <= 16'hFFFF;
       mon_shift     <= 4'h4;
     end else if (write_strobe) begin
