@@ -12,9 +12,9 @@ DR-1 to DR-11 come from that review. A second review of the changed clocking
 and output timing found SR-1 and SR-2, and SP-1 was found while the
 specification was written. The change from 24 to 12 active taps after the
 trial synthesis was reviewed in the same way, which gave TR-1 to TR-6. TR-7
-came from the timing of the first clock tree. CR-2 was filed against the
-testbench's selection runs after RTL freeze, and CR-4 is a later finding on
-production test that closes TR-4. Each fix below is built into the design,
+came from the timing of the first clock tree. CR-1 to CR-6 came from
+reading the first whole sign-off run and the testbench after RTL freeze.
+CR-4 closes TR-4. Each fix below is built into the design,
 and the last column names the testbench run or sign-off check that covers
 it.
 
@@ -268,6 +268,43 @@ The findings are listed below.
      - a capture simulation of the scanned netlist that forces a fault on
        one address, data and enable bit of each macro and compares the
        unloaded data (not yet written)
+   * - CR-1
+     - The flow timed the converter, ring and JTAG ports from the mean
+       register arrival of each tree, while the mode constraints, as
+       sign-off reads them, time them from the clock at the pin. The flow
+       reported tdi and tms 0.988 ns short, which sign-off does not see, and
+       never saw the hold at ``adc_data``, ``ring_in``, ``ring_load`` and
+       the scan inputs against the whole capture-clock insertion (-2.009 and
+       -2.457 ns at the slow corner in run 005). Test-mode paths of
+       ``rst_n`` and ``tdo`` were never repaired either.
+     - high
+     - The flow constraints source the mode constraints' interface files,
+       and from the clock tree on every stage times the five mode
+       constraints themselves, one scene per mode and corner. Repair after
+       the tree runs one mode a session, test modes first; global routing
+       repairs all modes at once. In shift and capture ``rst_n`` is bounded
+       into the functional halves of the clock switches, ``tdi``, ``tms``
+       and ``tdo`` take the falling clk edge as in a TAP session, and
+       ``dac_clk`` is a forwarded clock. Each ADC capture flop gets its own
+       input branch, so hold delay for one edge stays out of the other's
+       path.
+     - the whole run's setup and hold in every mode at both corners; the
+       flow's per-mode report at global routing beside sign-off's (runs
+       005 and 006)
+   * - CR-5
+     - The integration notes held ``trst_n`` low in test mode while the
+       shift and capture constraints held it at 1.
+     - low
+     - The tester holds ``trst_n`` low in test mode, where ``test_mode``
+       masks it, and both constraints state 0.
+     - ``shift`` and ``capture`` timing, integration notes section on test
+       mode
+   * - CR-6
+     - CI checked the floorplan but not the scan chains.
+     - low
+     - ``.ci/run`` runs the chain trace and the scan shift simulation on the
+       scanned database.
+     - CI step ``chains``
 
 2 Requirements
 ==============
