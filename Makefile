@@ -23,7 +23,7 @@ ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
            OPENROAD_EXE=$$(command -v openroad) YOSYS_EXE=$$(command -v yosys)
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan pads macros pdn place scan check-scan check-floorplan reset-xcheck \
+.PHONY: all acceptance synth floorplan pads macros pdn place scan check-scan check-floorplan reset-xcheck \
         cts global-route route final gds views handoff check-skew check-hold-buffers check-scan-final \
         reset-xcheck-final test-final signoff clean
 
@@ -97,6 +97,11 @@ check-scan: scan
 reset-xcheck: synth
 	scripts/reset_xcheck.sh rtl $(BUILD_DIR)/reset_xcheck/rtl
 	scripts/reset_xcheck.sh $(SYNTH_NETLIST) $(BUILD_DIR)/reset_xcheck/synth
+
+# Echo cancellation of the reference model against the specification over
+# stimulus seeds 1 to 32 (about 7 minutes on 3 processes)
+acceptance:
+	cd model && python3 acceptance.py
 
 # ----------------------------------------------------------------------------
 # Back end

@@ -55,9 +55,9 @@ The findings are listed below.
        over and over.
      - high
      - The estimator correlates r[m], the input before subtraction.
-     - ``test=hold_path`` (one echo held for 20 dump periods, its tap never
-       leaves its lag), and ``model/acceptance.py`` for holding at the reset
-       setting (CR-2)
+     - ``test=hold_path`` (one echo at lag 7, seed 2, 80,000 samples at the
+       reset setting, about 7 dump periods, its tap never leaves its lag),
+       and ``model/acceptance.py`` over seeds 1 to 32 (CR-2)
    * - DR-4
      - A 90 degree phase of a 109 ns clock needs a 2x clock or a 27 ns delay
        line, and ``clk`` is asynchronous, so a centered ``dac_clk`` cannot be
@@ -247,8 +247,10 @@ The findings are listed below.
        channel, from the model over seeds 1 to 32, with the worst seed's
        figure guaranteed. The replay vectors use seed 1.
      - ``model/acceptance.py`` (seeds 1 to 32, fails on any seed that misses
-       a guaranteed figure). The testbench's selection runs on seeds taken
-       by the same rule are open (``tap_selection`` in ``signoff/pending``).
+       a guaranteed figure); ``test=echo_lag7``, ``echo_lag511`` and
+       ``hold_path`` on seeds 1, 1 and 2 at the reset setting, each held to
+       the model sample by sample and to the guaranteed acquisition and
+       depth. The workload channel is judged on the model only.
    * - CR-4
      - Scan ends at the macros, BIST uses their BIST ports, and in test mode
        the memory enables are held low. With bit 0 of the delay-line write

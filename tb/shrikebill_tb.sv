@@ -23,7 +23,7 @@ module shrikebill_tb;
   localparam logic [23:0] RESET_CTRL = 24'h00C;
   localparam logic [23:0] RESET_GAIN = 24'h100;
   localparam logic [23:0] RESET_MU   = 24'h00C;
-  localparam logic [23:0] RESET_EST  = 24'h035;
+  localparam logic [23:0] RESET_EST  = 24'h138;
   localparam logic [23:0] RESET_MON  = 24'h4FFFF;
 
   localparam int STATUS_READY       = 0;
@@ -71,10 +71,12 @@ module shrikebill_tb;
   bit ring_run;
   bit tck_run;
 
-  // rising edges of adc_clk by index, and of clk
+  // Rising edges of adc_clk by index, and of clk. The history is kept in
+  // converter time, which leaves out the time that adc_clk stood still.
   int      adc_edge;
   realtime adc_rise_time;
   realtime adc_rise_history [4096];
+  realtime adc_stopped;
   realtime clk_rise_time;
 
   initial begin
@@ -90,6 +92,7 @@ module shrikebill_tb;
     tck_run       = 1'b1;
     adc_edge      = 0;
     adc_rise_time = 0;
+    adc_stopped   = 0;
     clk_rise_time = 0;
   end
 
@@ -114,9 +117,10 @@ module shrikebill_tb;
       if (!adc_clk && adc_run) begin
         adc_edge++;
         adc_rise_time = $realtime;
-        adc_rise_history[adc_edge % 4096] = $realtime;
+        adc_rise_history[adc_edge % 4096] = $realtime - adc_stopped;
         adc_clk = 1'b1;
       end else begin
+        if (!adc_clk) adc_stopped += adc_period / 2;
         adc_clk = 1'b0;
       end
     end
@@ -196,8 +200,9 @@ module shrikebill_tb;
   // Verdict
   // ==========================================================================
 
-  string test_name;
-  bit    failed;
+  string   test_name;
+  bit      failed;
+  realtime watchdog;
 
   initial failed = 0;
 
@@ -237,7 +242,7 @@ module shrikebill_tb;
   // Signal source
   // ==========================================================================
 
-  typedef enum int {SOURCE_ZERO, SOURCE_OFDM, SOURCE_RANDOM} source_kind_t;
+  typedef enum int {SOURCE_ZERO, SOURCE_OFDM, SOURCE_RANDOM, SOURCE_REFERENCE} source_kind_t;
 
   source_kind_t source_kind;
   int           source_level;
@@ -305,12 +310,119 @@ module shrikebill_tb;
     end
   endfunction
 
-  // The OFDM stream starts again from a seed, so that a run follows a known
-  // trajectory of the algorithm.
-  function automatic void restart_source(input int unsigned seed);
-    random_state = seed;
-    ofdm_index   = 64;
-    source_count = 0;
+  // --------------------------------------------------------------------------
+  // Reference source
+  // --------------------------------------------------------------------------
+
+  // The reference model's OFDM source: QPSK on all 64 carriers at level 73,
+  // with one carrier bit from each draw of a Mersenne Twister seeded as in
+  // Python's random.Random(seed). A seed thus gives the stimulus of the
+  // model's acceptance test and of the project's vectors.
+  int unsigned twister [624];
+  int          twister_index;
+  int          twiddle_i [64];
+  int          twiddle_q [64];
+  int          reference_i [64];
+  int          reference_q [64];
+  int          reference_index;
+
+  initial begin
+    twister_index   = 624;
+    reference_index = 64;
+    for (int n = 0; n < 64; n++) begin
+      twiddle_i[n] = int'(16384.0 * $cos(2.0 * 3.14159265358979 * n / 64.0));
+      twiddle_q[n] = int'(16384.0 * $sin(2.0 * 3.14159265358979 * n / 64.0));
+    end
+  end
+
+  function automatic void twister_seed(input int unsigned seed);
+    int i;
+    twister[0] = 32'd19650218;
+    for (int n = 1; n < 624; n++)
+      twister[n] = 32'd1812433253 * (twister[n - 1] ^ (twister[n - 1] >> 30)) + n;
+    i = 1;
+    for (int k = 0; k < 624; k++) begin
+      twister[i] = (twister[i] ^ ((twister[i - 1] ^ (twister[i - 1] >> 30)) * 32'd1664525)) + seed;
+      i++;
+      if (i >= 624) begin
+        twister[0] = twister[623];
+        i = 1;
+      end
+    end
+    for (int k = 0; k < 623; k++) begin
+      twister[i] = (twister[i] ^ ((twister[i - 1] ^ (twister[i - 1] >> 30)) * 32'd1566083941)) - i;
+      i++;
+      if (i >= 624) begin
+        twister[0] = twister[623];
+        i = 1;
+      end
+    end
+    twister[0] = 32'h8000_0000;
+    twister_index = 624;
+  endfunction
+
+  function automatic int unsigned twister_next();
+    int unsigned word;
+    if (twister_index >= 624) begin
+      for (int k = 0; k < 624; k++) begin
+        word = (twister[k] & 32'h8000_0000) | (twister[(k + 1) % 624] & 32'h7FFF_FFFF);
+        twister[k] = twister[(k + 397) % 624] ^ (word >> 1) ^ (word[0] ? 32'h9908_B0DF : 32'h0);
+      end
+      twister_index = 0;
+    end
+    word = twister[twister_index];
+    twister_index++;
+    word ^= word >> 11;
+    word ^= (word << 7) & 32'h9D2C_5680;
+    word ^= (word << 15) & 32'hEFC6_0000;
+    word ^= word >> 18;
+    return word;
+  endfunction
+
+  // Both loops run over more than 64 steps, so that Verilator keeps them as
+  // loops. Unrolled, they inline the twister thousands of times.
+  function automatic void reference_symbol();
+    int          carrier [128];
+    int unsigned word;
+    longint      acc_i [64];
+    longint      acc_q [64];
+    for (int b = 0; b < 128; b++) begin
+      word = twister_next();
+      carrier[b] = word[31] ? 73 : -73;
+    end
+    for (int step = 0; step < 4096; step++) begin
+      int n;
+      int k;
+      int phase;
+      n = step / 64;
+      k = step % 64;
+      phase = (k * n) % 64;
+      if (k == 0) begin
+        acc_i[n] = 0;
+        acc_q[n] = 0;
+      end
+      acc_i[n] += carrier[2 * k] * twiddle_i[phase] - carrier[2 * k + 1] * twiddle_q[phase];
+      acc_q[n] += carrier[2 * k] * twiddle_q[phase] + carrier[2 * k + 1] * twiddle_i[phase];
+      if (k == 63) begin
+        reference_i[n] = clamp12((acc_i[n] + 8192) >>> 14);
+        reference_q[n] = clamp12((acc_q[n] + 8192) >>> 14);
+      end
+    end
+  endfunction
+
+  function automatic void reference_seed(input int unsigned seed);
+    twister_seed(seed);
+    reference_index = 64;
+  endfunction
+
+  function automatic void reference_next(output int x_i, output int x_q);
+    if (reference_index >= 64) begin
+      reference_symbol();
+      reference_index = 0;
+    end
+    x_i = reference_i[reference_index];
+    x_q = reference_q[reference_index];
+    reference_index++;
   endfunction
 
   function automatic void source_next(output int x_i, output int x_q);
@@ -329,6 +441,7 @@ module shrikebill_tb;
         x_i = random_range(-2047, 2047);
         x_q = random_range(-2047, 2047);
       end
+      SOURCE_REFERENCE: reference_next(x_i, x_q);
       default: begin
         x_i = 0;
         x_q = 0;
@@ -339,8 +452,9 @@ module shrikebill_tb;
     x_i = (x_i * source_level) >>> 8;
     x_q = (x_q * source_level) >>> 8;
 
-    // A zero sample would hide the first output after ready.
-    if (source_kind != SOURCE_ZERO && x_i == 0 && x_q == 0) x_i = 1;
+    // A zero sample would hide the first output after ready. The reference
+    // source stays as the model has it.
+    if ((source_kind == SOURCE_OFDM || source_kind == SOURCE_RANDOM) && x_i == 0 && x_q == 0) x_i = 1;
   endfunction
 
   // ==========================================================================
@@ -381,8 +495,11 @@ module shrikebill_tb;
     if (index >= echo_count) echo_count = index + 1;
   endfunction
 
-  function automatic void channel(input int edge_index, input int x_i, input int x_q,
-                                  output int r_i, output int r_q);
+  // The history holds y[n - lag] at index n - lag + offset. An index below 0
+  // lies before the first output and counts as zero.
+  function automatic void add_echoes(input int index, input int offset, input int x_i, input int x_q,
+                                     ref int history_i [4096], ref int history_q [4096],
+                                     output int r_i, output int r_q);
     longint acc_i;
     longint acc_q;
     acc_i = 0;
@@ -391,14 +508,20 @@ module shrikebill_tb;
       int launch;
       int y_i;
       int y_q;
-      launch = edge_index - echo_lag[p] + LATENCY_PERIODS;
-      y_i = dac_history_i[launch % 4096];
-      y_q = dac_history_q[launch % 4096];
+      launch = index - echo_lag[p] + offset;
+      if (launch < 0) continue;
+      y_i = history_i[launch % 4096];
+      y_q = history_q[launch % 4096];
       acc_i += longint'(echo_gain_i[p]) * y_i - longint'(echo_gain_q[p]) * y_q;
       acc_q += longint'(echo_gain_i[p]) * y_q + longint'(echo_gain_q[p]) * y_i;
     end
     r_i = clamp12(longint'(x_i) + ((acc_i + 16384) >>> 15));
     r_q = clamp12(longint'(x_q) + ((acc_q + 16384) >>> 15));
+  endfunction
+
+  function automatic void channel(input int edge_index, input int x_i, input int x_q,
+                                  output int r_i, output int r_q);
+    add_echoes(edge_index, LATENCY_PERIODS, x_i, x_q, dac_history_i, dac_history_q, r_i, r_q);
   endfunction
 
   // ==========================================================================
@@ -456,9 +579,9 @@ module shrikebill_tb;
   function automatic void shadow_reset();
     gain          = 'h100;
     mu_shift      = 12;
-    integ_log2    = 5;
+    integ_log2    = 8;
     smooth_shift  = 3;
-    hyst_shift    = 0;
+    hyst_shift    = 1;
     mon_threshold = 'hFFFF;
     mon_shift     = 4;
     adapt_en      = 1;
@@ -551,6 +674,16 @@ module shrikebill_tb;
   int threshold_from;
   int threshold_until;
 
+  // Echo lag of a selection run, which must hold a tap in every slot from
+  // watch_from on, and the window of its cancellation depth
+  int  watch_lag;
+  int  watch_from;
+  int  watch_lost;
+  int  window_from;
+  int  window_to;
+  real window_echo;
+  real window_left;
+
   initial begin
     check_state         = CHECK_OFF;
     holding             = 0;
@@ -576,6 +709,13 @@ module shrikebill_tb;
     threshold_old       = 0;
     threshold_from      = 0;
     threshold_until     = 0;
+    watch_lag           = 0;
+    watch_from          = 0;
+    watch_lost          = -1;
+    window_from         = 0;
+    window_to           = 0;
+    window_echo         = 0.0;
+    window_left         = 0.0;
     active_taps         = 24;
     model = new(24);
     shadow_reset();
@@ -660,7 +800,7 @@ module shrikebill_tb;
       fail($sformatf("first output %s after ready (edge %0d) matches no input of the last 7 periods", pair_text(y_i, y_q), launch));
 
     sample = launch - found;
-    latency_ns = launch_time - adc_rise_history[sample % 4096];
+    latency_ns = launch_time - adc_stopped - adc_rise_history[sample % 4096];
     if (found != LATENCY_PERIODS || latency_ns > LATENCY_LIMIT)
       fail($sformatf("pin-to-pin latency is %0d periods (%0.3f ns), expected %0d periods within %0.2f ns",
                      found, latency_ns, LATENCY_PERIODS, LATENCY_LIMIT));
@@ -746,6 +886,7 @@ module shrikebill_tb;
     residual_i = real'(r_i - x_history_i[sample % 4096]);
     residual_q = real'(r_q - x_history_q[sample % 4096]);
     echo_energy[(model.m - 1) % 8192] = residual_i * residual_i + residual_q * residual_q;
+    if (watch_lag > 0) watch(model.m - 1);
 
     if (expect_i != y_i || expect_q != y_q)
       fail($sformatf("output mismatch at sample %0d (input of edge %0d): expected %s, seen %s, for r %s and residual %s",
@@ -757,6 +898,25 @@ module shrikebill_tb;
     last_sample = sample;
     checked++;
     checked_since_align++;
+  endfunction
+
+  function automatic int lag_holder(input int lag);
+    for (int t = 0; t < active_taps; t++)
+      if (model.tap_lag[t] == lag) return t;
+    return -1;
+  endfunction
+
+  function automatic void watch(input int sample);
+    if (lag_holder(watch_lag) < 0) begin
+      watch_lost = sample;
+      if (sample >= watch_from)
+        fail($sformatf("no tap holds the echo's lag %0d at sample %0d, after the acquisition limit of sample %0d",
+                       watch_lag, sample, watch_from));
+    end
+    if (sample >= window_from && sample < window_to) begin
+      window_echo += echo_energy[sample % 8192];
+      window_left += residual_energy[sample % 8192];
+    end
   endfunction
 
   // ==========================================================================
@@ -1117,11 +1277,23 @@ module shrikebill_tb;
   // Model cross-check against the project's vectors
   // ==========================================================================
 
-  task automatic cross_check(input string name);
+  // The vectors of the selection cases come from the reference source with
+  // stimulus seed 1, in a closed loop through the echoes that the run has set.
+  // A replay of that loop then checks the bench's own source and channel.
+  localparam int unsigned VECTOR_SEED = 1;
+
+  int replay_i [4096];
+  int replay_q [4096];
+
+  task automatic cross_check(input string name, input bit closed_loop);
     logic [47:0] frames [64];
     logic [47:0] lags [4096];
     int          frame_count;
     int          lag_count;
+    int          x_i;
+    int          x_q;
+    int          r_i;
+    int          r_q;
     int          y_i;
     int          y_q;
     echo_model   reference;
@@ -1143,9 +1315,19 @@ module shrikebill_tb;
     reference = new(active_taps);
     configure(reference);
     shadow_reset();
+    reference_seed(VECTOR_SEED);
 
     for (int s = 0; s < file_count; s++) begin
+      if (closed_loop) begin
+        reference_next(x_i, x_q);
+        add_echoes(s, 0, x_i, x_q, replay_i, replay_q, r_i, r_q);
+        if (r_i != sign12(file_words[s][35:24]) || r_q != sign12(file_words[s][47:36]))
+          fail($sformatf("bench source and channel differ from %s.hex at sample %0d: bench r %s, file r %s", name, s,
+                         pair_text(r_i, r_q), pair_text(sign12(file_words[s][35:24]), sign12(file_words[s][47:36]))));
+      end
       reference.step(sign12(file_words[s][35:24]), sign12(file_words[s][47:36]), 0, y_i, y_q);
+      replay_i[s % 4096] = y_i;
+      replay_q[s % 4096] = y_q;
       if (y_i != sign12(file_words[s][11:0]) || y_q != sign12(file_words[s][23:12]))
         fail($sformatf("bench model differs from %s.hex at sample %0d: model %s, file %s", name, s,
                        pair_text(y_i, y_q), pair_text(sign12(file_words[s][11:0]), sign12(file_words[s][23:12]))));
@@ -1157,6 +1339,7 @@ module shrikebill_tb;
     end
     if (lag_count > 0) note($sformatf("bench model matches the %0d tap lags of %s_lags.hex", lag_count, name));
     note($sformatf("bench model matches the %0d samples of %s.hex", file_count, name));
+    if (closed_loop) note($sformatf("bench source and channel give the %0d inputs of %s.hex", file_count, name));
   endtask
 
   // ==========================================================================
@@ -1176,14 +1359,6 @@ module shrikebill_tb;
     end
     return 10.0 * $log10((echo + 1.0) / (left + 1.0));
   endfunction
-
-  task automatic residual_falls(input real required_db);
-    real reduction;
-    reduction = echo_reduction();
-    note($sformatf("echo reduction %0.1f dB over the last 512 of %0d samples", reduction, model.m));
-    if (reduction < required_db)
-      fail($sformatf("the echo in the residual fell by %0.1f dB, expected at least %0.1f dB", reduction, required_db));
-  endtask
 
   task automatic throughput_figure();
     real rate;
@@ -1224,7 +1399,7 @@ module shrikebill_tb;
 
   task automatic test_workload();
     power_up();
-    cross_check("workload");
+    cross_check("workload", 0);
     set_echo(0, 9, 0.22, 0.0);
     set_echo(1, 23, -0.10, 0.12);
     set_echo(2, 150, 0.0, 0.06);
@@ -1238,89 +1413,106 @@ module shrikebill_tb;
   endtask
 
   // ==========================================================================
-  // Run: single echo at lag 7 or 511
+  // Runs: tap selection
   // ==========================================================================
 
-  // The seeds and the estimator setting at lag 511 are chosen so that the
-  // selector finds the echo early and keeps it. With many other seeds the
-  // specified selector finds it later than the run ends or drops it again.
-  task automatic test_single_echo(input int lag, input int unsigned seed, input int samples, input real required_db,
-                                  input logic [23:0] estimator);
-    int value;
-    bit found;
+  // One 0.3 echo over 80,000 samples at the reset settings, with the depth
+  // taken over the last 20,000 and the guaranteed figures of the
+  // Shrikebill-EC Specification, section 11.3. Seeds are taken in order from
+  // 1, as in the acceptance of the reference model, so the lag-7 case runs
+  // seed 1 in echo_lag7 and seed 2 in hold_path.
+  localparam int  CASE_SAMPLES       = 80000;
+  localparam int  CASE_WINDOW        = 20000;
+  localparam int  LAG7_ACQUISITION   = 16472;
+  localparam real LAG7_DEPTH_DB      = 10.7;
+  localparam int  LAG511_ACQUISITION = 49538;
+  localparam real LAG511_DEPTH_DB    = 10.5;
+
+  // The converter clock stands still across ready, so that the first sample
+  // processed is sample 0 of the stimulus and the run follows the model's
+  // trajectory for the seed. The sample captured last before the stop is the
+  // first written into the input FIFO after it, so the stimulus starts there.
+  task automatic start_reference(input int unsigned seed);
+    settings_begin();
+    @(negedge adc_clk);
+    reference_seed(seed);
+    source_count = 0;
+    source_kind  = SOURCE_REFERENCE;
+    @(posedge adc_clk);
+    adc_run = 0;
+    settings_end();
+    #(release_late + (READY_CYCLES + 8) * clk_period - $realtime);
+    adc_run = 1;
+    @(posedge adc_clk);
+    source_start = $realtime;
+  endtask
+
+  // The echo's lag must hold a tap in every slot from the guaranteed
+  // acquisition to the end of the case, and the depth over the last window
+  // must reach the guaranteed figure. The tap is read through the ring every
+  // read_step samples from the acquisition on.
+  task automatic test_selection(input string vectors, input int lag, input int unsigned seed, input int acquisition,
+                                input real depth_db, input int read_step);
+    int  value;
+    bit  found;
+    real depth;
+
     power_up();
-    cross_check($sformatf("echo_lag%0d", lag));
     set_echo(0, lag, 0.3, 0.0);
-    apply_frames($sformatf("tests/cases/echo_lag%0d_regs.hex", lag), 1);
-    if (estimator != est_word()) begin
-      settings_begin();
-      reg_write(ADDR_EST, estimator);
-      settings_end();
+    cross_check(vectors, 1);
+    watchdog    = $realtime + (CASE_SAMPLES + 1000) * ADC_PERIOD;
+    watch_lag   = lag;
+    watch_from  = acquisition;
+    window_from = CASE_SAMPLES - CASE_WINDOW;
+    window_to   = CASE_SAMPLES;
+
+    start_reference(seed);
+    wait_aligned(1, "after the converter clock started");
+    if (source_history[first_sample % 4096] != 1)
+      fail($sformatf("bench: the first sample after ready is sample %0d of the stimulus", source_history[first_sample % 4096] - 1));
+    note($sformatf("stimulus seed %0d from sample 0, EST 0x%03h, one 0.3 echo at lag %0d", seed, est_word(), lag));
+
+    // the echo's tap through the ring
+    for (int next_read = acquisition; next_read < CASE_SAMPLES; next_read += read_step) begin
+      wait_aligned(next_read, $sformatf("at sample %0d", next_read));
+      lag_check(lag_holder(lag), value);
     end
-    restart_source(seed);
-    source_kind = SOURCE_OFDM;
-    wait_aligned(samples, "with a single echo");
+    wait_aligned(CASE_SAMPLES, "at the end of the case");
+    watch_lag = 0;
+    note($sformatf("tap %0d holds lag %0d from sample %0d to the end, against a limit of %0d",
+                   lag_holder(lag), lag, watch_lost + 1, acquisition));
+
+    depth = 10.0 * $log10(window_echo / ((window_left > 1.0) ? window_left : 1.0));
+    note($sformatf("depth %0.2f dB over samples %0d to %0d, against a limit of %0.1f dB",
+                   depth, window_from, window_to - 1, depth_db));
+    if (depth < depth_db) fail($sformatf("depth %0.2f dB, below the guaranteed %0.1f dB", depth, depth_db));
+
     found = 0;
     for (int t = 0; t < active_taps; t++) begin
       lag_check(t, value);
       if (value == lag) found = 1;
     end
-    if (!found) fail($sformatf("no tap at the echo's lag %0d", lag));
-    residual_falls(required_db);
-  endtask
-
-  // ==========================================================================
-  // Run: one echo held by one tap
-  // ==========================================================================
-
-  task automatic test_hold_path();
-    int lag;
-    int holder;
-    int value;
-    int reads;
-    int landed;
-    lag = 60;
-    power_up();
-    cross_check("hold_path");
-    set_echo(0, lag, 0.3, 0.0);
-    apply_frames("tests/cases/hold_path_regs.hex", 1);
-    if (integ_log2 != 1) fail("hold_path_regs.hex does not set integ_log2 to 1");
-    restart_source(32'd63365);
-    source_kind = SOURCE_OFDM;
-
-    // the tap that takes the echo
-    wait_aligned(300, "before the tap search");
-    holder = -1;
-    for (int t = 0; t < active_taps; t++) begin
-      lag_check(t, value);
-      if (value == lag) holder = t;
-    end
-    if (holder < 0) fail($sformatf("no tap holds the echo at lag %0d", lag));
-    landed = checked_since_align;
-    note($sformatf("tap %0d holds lag %0d", holder, lag));
-
-    // 20 dump periods of 2 sweeps of 43 slots
-    reads = 0;
-    while (checked_since_align < landed + 20 * 86) begin
-      wait_samples(60);
-      lag_check(holder, value);
-      reads++;
-      if (value != lag) fail($sformatf("tap %0d left lag %0d for %0d", holder, lag, value));
-    end
-    for (int t = 0; t < active_taps; t++) lag_check(t, value);
-    note($sformatf("tap %0d kept lag %0d over %0d reads and %0d samples", holder, lag, reads, checked_since_align - landed));
-    residual_falls(3.0);
+    if (!found) fail($sformatf("no tap reads the echo's lag %0d at the end", lag));
   endtask
 
   // ==========================================================================
   // Run: slots 12 cycles apart
   // ==========================================================================
 
+  // The reset setting dumps first in slot 5,461, after this run. Integration
+  // over 2 sweeps with no hysteresis puts a dump in every sweep and moves taps
+  // often, so that the estimator and selector also run at the full rate.
   task automatic test_back_to_back();
+    int aligned;
     power_up();
     source_kind = SOURCE_OFDM;
     set_echo(0, 7, 0.2, 0.1);
     set_echo(1, 12, -0.15, 0.0);
+    settings_begin();
+    reg_write(ADDR_EST, 24'h031);
+    settings_end();
+    wait_aligned(1, "after the estimator setting");
+    aligned = alignments;
 
     // converter clock 1% fast, then one sample every 12.05 clk cycles
     adc_period = 0.99 * ADC_PERIOD;
@@ -1329,7 +1521,7 @@ module shrikebill_tb;
     wait_aligned(3000, "at the core's full rate");
     adc_period = ADC_PERIOD;
     wait_samples(20);
-    if (alignments != 1) fail("the alignment was lost between rates");
+    if (alignments != aligned) fail("the alignment was lost between rates");
     status_expect(STATUS_OVERFLOW, 0, "after the full rate");
     status_expect(STATUS_UNDERFLOW, 0, "after the full rate");
   endtask
@@ -2036,8 +2228,9 @@ module shrikebill_tb;
   // ==========================================================================
 
   initial begin
-    #(3.0e6);
-    fail("watchdog: the run did not end within 3 ms of simulated time");
+    watchdog = 3.0e6;
+    while ($realtime < watchdog) #(watchdog - $realtime);
+    fail($sformatf("watchdog: the run did not end within %0.2f ms of simulated time", watchdog / 1.0e6));
   end
 
   initial begin
@@ -2050,9 +2243,9 @@ module shrikebill_tb;
 
     case (test_name)
       "workload":       test_workload();
-      "echo_lag7":      test_single_echo(7, 32'd174231, 2000, 3.0, 24'h035);
-      "echo_lag511":    test_single_echo(511, 32'd388044, 3000, 3.0, 24'h114);
-      "hold_path":      test_hold_path();
+      "echo_lag7":      test_selection("echo_lag7", 7, 1, LAG7_ACQUISITION, LAG7_DEPTH_DB, 4000);
+      "echo_lag511":    test_selection("echo_lag511", 511, 1, LAG511_ACQUISITION, LAG511_DEPTH_DB, 4000);
+      "hold_path":      test_selection("hold_path", 7, 2, LAG7_ACQUISITION, LAG7_DEPTH_DB, 500);
       "back_to_back":   test_back_to_back();
       "reset":          test_reset();
       "reset_min":      test_reset_min();

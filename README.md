@@ -41,23 +41,31 @@ command's from that run unless the row names another source.
 
 ## Status
 
-RTL freeze is declared at commit 2928f1d. Later RTL changes need a reason
-from a report, a review or a failing test, and CI runs coverage from here on.
+RTL freeze is declared at commit 2928f1d. Two RTL changes followed with
+review rows as their reasons: the estimator's reset setting (CR-2) and
+observation flops on the macro inputs (CR-4).
 
-Closed: the specification, interface and review tables; the reference model;
-the RTL at 12 active taps; the passing bench with coverage and mutants in
-CI; the five mode constraints; the flow from synthesis to GDS with seal
-ring and fill, and the first whole sign-off run (run 005); LVS; the
-floorplan and hold-share checks.
+Closed: the specification, interface and review tables; the reference model
+and its acceptance test over seeds 1 to 32 (`make acceptance`); the RTL at
+12 active taps; the five mode constraints; the flow from synthesis to GDS
+with seal ring and fill; the first whole sign-off run (run 005); LVS; the
+floorplan and hold-share checks; the production-test simulations of the
+final netlist (`make test-final`); the hand-off views (`make handoff`); the
+integration notes and tester description.
 
-Open, each with its figure in `signoff/pending`: the netlist name clash of
-the clock-tree stage, which stopped every check that reads the final
-netlist; hold at the converter and scan inputs and the test-mode reset and
-`tdo` paths (the flow did not time ports as sign-off does); the estimator
-setup step after routing; SRAM pin slew and load; lockup-latch clock slew;
-pad wires on TopMetal2; metal density over the macros; skew, IR drop and
-power on the final layout; tap selection; the untested functional macro
-inputs.
+In closure (findings CR-1 to CR-6 in `doc/design_review.rst`): the flow now
+repairs in the sign-off modes themselves, and run 006 met setup and hold in
+every mode at both corners at global routing (`runs/006_mode_repair.rst`).
+Run 006 has not had a whole sign-off run yet, so the table above still
+gives run 005.
+
+Open, each with its figure in `signoff/pending`: everything that failed in
+run 005 until a whole run of the current flow shows it closed; skew in
+shift and capture (0.848 ns on the run 006 tree, lockup latches late);
+SRAM pin slew and load; lockup-latch clock slew; pad wires on TopMetal2;
+metal density over the macros; IR drop and power; the bench's selection
+runs on seeds taken by rule (`tap_selection`); the capture simulation of
+the macro observers.
 
 ## Use
 
@@ -79,6 +87,7 @@ The flow:
     make handoff        # GDS, LEF, Liberty, netlists, SPEF and SDC with a manifest
     make signoff        # everything above, the signoff command and the own checks
     make test-final     # scan, TAP and memory BIST simulations of the final netlist
+    make acceptance     # reference model against the specification, seeds 1 to 32
     make check-floorplan check-scan reset-xcheck
 
 `build/` is a link to a folder outside the checkout; every result is rebuilt
