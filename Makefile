@@ -23,7 +23,7 @@ ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
            OPENROAD_EXE=$$(command -v openroad) YOSYS_EXE=$$(command -v yosys)
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan pads macros pdn place scan check-scan check-floorplan reset-xcheck \
+.PHONY: all synth floorplan pads macros pdn place scan check-scan check-macro-observe check-floorplan reset-xcheck \
         cts global-route route final gds views handoff check-skew check-hold-buffers check-scan-final \
         reset-xcheck-final test-final signoff clean
 
@@ -92,6 +92,13 @@ scan: place
 check-scan: scan
 	ODB=$(BUILD_DIR)/scanned.odb $(OPENROAD) scripts/scan_chains.tcl
 	tclsh scripts/scan_shift_sim.tcl $(BUILD_DIR)/scanned.v
+
+# One capture for each of 18 stuck faults on macro inputs, which must change
+# the observation flop that the fault's input is folded into
+check-macro-observe: scan
+	ODB=$(BUILD_DIR)/scanned.odb $(OPENROAD) scripts/scan_chains.tcl
+	tclsh scripts/scan_shift_sim.tcl -observe $(BUILD_DIR)/scanned.v $(BUILD_DIR)/scan_chains.txt \
+	    $(BUILD_DIR)/macro_observe
 
 # Four-state reset check on the RTL and the synthesized netlist
 reset-xcheck: synth
@@ -227,7 +234,7 @@ test-final: final
 
 # Every result from the sources to GDS, the sign-off command and the
 # project's own checks. Each check runs even when an earlier one fails.
-OWN_CHECKS := check-floorplan test-final reset-xcheck reset-xcheck-final check-skew check-hold-buffers
+OWN_CHECKS := check-floorplan check-macro-observe test-final reset-xcheck reset-xcheck-final check-skew check-hold-buffers
 
 signoff: gds views
 	@failed=""; \

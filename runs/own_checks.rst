@@ -9,7 +9,8 @@ The project's own checks cover what the ``signoff`` command does not measure.
 Each was run once on a deliberately broken input, where it must fail with a
 clear message, and once on the good input of the build at commit 765ae76,
 where it must pass. The production-test simulations of sections 2.7 and 2.8
-were checked the same way on the build of commit 790947a. The broken inputs
+were checked the same way on the build of commit 790947a, and the macro
+input observation of section 2.9 on run 006's scanned netlist. The broken inputs
 were made in a scratch folder outside the repository from copies of the stage
 outputs and of the testbenches, and are not kept. Every run used at most four
 threads.
@@ -26,6 +27,9 @@ Check                       Checks                                Good input
 ``scan_shift_sim.tcl``      shift through every chain in Icarus,  ``scanned.v`` and its description,
                             one capture against the netlist       ``final/final.v`` against ``scanned.v``
                             before layout
+``scan_shift_sim.tcl``      with ``-observe``, a trace of every   ``scanned.v`` of run 006 and its
+                            observed macro input and one capture  description
+                            for each of 18 stuck faults
 ``tap_bist_sim.tcl``        TAP session, BIST of every macro,     ``scanned.v``, ``final/final.v``
                             a stuck bit on one macro's read data
 ``reset_xcheck.sh``         no unknown output after reset         RTL and ``synth/1_synth.v``
@@ -328,6 +332,42 @@ it failed with ``the reference response holds 3 strobes, not 12``.
 ``scanned.v`` against itself gave ``2072 strobed bits changed by the capture,
 3782 compared, 178 unknown in the reference`` in 134 s and 145 s.
 
+2.9 Macro input observation
+---------------------------
+
+With ``-observe``, ``scan_shift_sim.tcl`` traces every observed macro input
+to its pins and then simulates one capture for each of 18 stuck faults
+against the same capture without a fault. The method and the results on the
+good input are in the production test record (sections 1.4 and 2.4).
+
+Three broken inputs were run with run 006's chain description. B1 is a copy
+of ``scanned.v`` in which D of the write observer's ``parity[7]`` is tied low
+instead of taking its XOR chain, so the flop that folds ``A_DIN[13]`` of the
+copies no longer sees it. B2 is a copy in which the XOR cell that reads
+``A_DIN[13]`` (``chain[7].link[2]``) takes the net of ``A_DIN[12]``
+(``net11847``). T2 is a copy of the script that forces ``net11850`` for the
+``A_DIN[13]`` fault instead of the fault net ``net11853``. ``net11850`` is
+the output of the buffer between the observer's branch and the pins of
+``dl_copy[0]`` and ``dl_copy[2]``, which no observer reads.
+
+::
+
+   macro observe: FAIL, write bit 23 reads net11847, which does not reach
+                  A_DIN[13] of u_core.u_delay_line.dl_copy[0].u_sram.u_macro
+
+   observe: dl_copy[*] A_DIN[13] stuck at 1 changes 0 unloaded bits
+   observe: dl_copy[*] A_DIN[13] FAIL, the observation flop at chain 0 cell 143 does not change
+   macro observe: FAIL, 17 of 18 faults change their observation flop
+
+B2 stopped in the trace after 3 s, before any simulation. B1 and T2 printed
+the second group of lines, with the other 17 faults passing as on the good
+input, in 12 min 18 s and 11 min 20 s, and both exited with status 1. The
+good input passed 18 of 18 faults (production test record, section 2.4).
+T2 also shows that a fault below the branch is not seen. Without
+``-observe`` the script still ran as before on the same netlist and printed
+``scan shift: PASS`` and ``scan capture: PASS, 2072 strobed bits changed by
+the capture, not compared`` in 223 s.
+
 3 Not run
 =========
 
@@ -342,6 +382,9 @@ The following were not run:
   ``tap_bist_sim.tcl`` and ``scan_shift_sim.tcl`` simulate a renamed copy
   (``legal_netlist`` in ``sim_models.tcl``), and ``reset_xcheck.sh`` does
   not yet.
+
+* The macro input observation on ``final.v`` and the broken inputs of
+  section 2.9 on any netlist other than run 006's ``scanned.v``.
 
 * The broken inputs of sections 2.7 and 2.8 on ``final.v``. They were run on
   copies of ``scanned.v``, and only the good input was ``final.v``.

@@ -14,8 +14,9 @@ from the functions in the kit's Liberty and have no delay, so the runs check
 logic and the tester's sequence, not timing, which is left to the sign-off
 timing run. The TAP and BIST runs use the kit's behavioral SRAM models. The
 scan runs use empty macro shells, because test mode gates every macro access.
-``make test-final`` runs all parts below, and ``make signoff`` runs that
-target among the project's own checks.
+``make test-final`` runs all parts below except the macro input observation
+of section 1.4, which ``make check-macro-observe`` runs on ``scanned.v``.
+``make signoff`` runs both targets among the project's own checks.
 
 Icarus rejects ``final.v`` as written, because the flow names 1,109 delay
 cells (``clock_delay*`` and ``dac_delay*``) after their own output nets, which
@@ -89,6 +90,41 @@ already in ``scanned.v`` gives the same response in both runs and passes.
 Strobes that the reference reads as unknown are not compared. These come from
 the macros' read data, which test mode holds, through the read-data flops at
 the macro pins.
+
+1.4 Macro input observation
+---------------------------
+
+The functional inputs of the macros reach scan only through the observation
+flops of the specification (section 7.4). With ``-observe``,
+``scripts/scan_shift_sim.tcl`` shows on a netlist that a stuck fault on such
+an input changes the unload.
+
+The script first traces every observed input in the netlist. Bit i of an
+observer's word with N flops enters the XOR cell ``chain[i mod N].link[i / N]``
+at pin B, or ``chain[i].link[1]`` at pin A where i is below N. From the net on
+that pin the trace walks back through buffers until it finds a net from which
+every macro pin of the input is reached through buffers and delay cells alone,
+or for a memory enable through the ``test_mode`` gate as well. That net is
+the fault site. The script fails where an observer reads a net that reaches
+no such pin or a tied net, and where an observation flop is in no chain.
+
+After a flush of every chain, one pattern (seed 4) is loaded and captured
+without a fault, and the value of each fault net at the capture edge is
+recorded. The same pattern is then loaded and captured once for each of the
+18 faults, with the net forced to the complement of its recorded value. The
+stuck-at value therefore always differs from the fault-free one, and the
+record names it for each fault. The force is applied at the drive point of
+the capture cycle, after the last shift edge, and released at the drive point
+of the next cycle, before the next shift edge. A fault net that is also a flop
+output on a chain therefore does not disturb the shift. Each unload overlaps
+the next load. A fault passes when the bit of its observation flop differs
+from the fault-free unload, and every changed bit is listed by chain, cell
+and name.
+
+Each macro gets one address, one data and one enable fault. Port B of a copy
+has no data input in use, so each copy gets an address and an enable fault on
+port B, and the shared port A carries the data, address and enable faults of
+all three copies.
 
 2 Results
 =========
@@ -173,6 +209,71 @@ itself gave the same capture figures as ``final.v`` against ``scanned.v``. The
 runs on broken inputs are in the record of the project's own checks
 (sections 2.2, 2.7 and 2.8).
 
+2.4 Macro input faults on run 006
+---------------------------------
+
+The run used run 006's scanned netlist (``scanned.v``, SHA-256
+``ca04bebf...2240cc1f``) and database (``scanned.odb``), copied from the flow
+run in progress, and the chain description that ``scan_chains.tcl`` traced
+from that database (8 chains of 497 and 498 cells, 3,982 cells in all, 11
+lockup latches, ``scan chains: PASS``). ``make check-macro-observe`` was run with
+the stage ``scan`` taken as made (``make -o scan``) and two threads for the
+trace. It passed after 765 s, of which the simulation took 754 s on one core
+of a machine shared with the flow run. An earlier run of the same testbench
+on a less loaded machine took 456 s.
+
+All 226 observed inputs reach their macro pins, which makes 294 paths because
+port A of the three copies shares one observer. On 156 of these paths, 183
+buffers lie between the observer's branch and the pin. Every fault changed
+exactly one unloaded bit, the flop that the mapping gives. The faults and
+their results are listed below, with the cell counted from the scan input as
+in the chain description and the unobserved buffers given per copy for
+port A.
+
+========================  ========  ======================================================================  =============  ===========  ==========
+Input                     Stuck at  Fault net                                                               Observer flop  Chain, cell  Unobserved
+========================  ========  ======================================================================  =============  ===========  ==========
+``dl_copy[*]`` A_WEN      0         ``u_core.u_delay_line.dl_copy[0].u_sram.a_men``                         ``parity[0]``  0, 315       2, 1, 2
+``dl_copy[*]`` A_ADDR[0]  1         ``net11762``                                                            ``parity[1]``  0, 141       1, 1, 1
+``dl_copy[*]`` A_DIN[13]  1         ``net11853``                                                            ``parity[7]``  0, 143       1, 1, 1
+``dl_copy[0]`` B_REN      0         ``net13751``                                                            ``parity[0]``  0, 260       1
+``dl_copy[0]`` B_ADDR[0]  0         ``net13760``                                                            ``parity[1]``  0, 276       0
+``dl_copy[1]`` B_REN      1         ``u_core.u_delay_line.dl_copy[1].u_read_observer.chain[0].partial[0]``  ``parity[0]``  0, 333       1
+``dl_copy[1]`` B_ADDR[5]  0         ``u_core.rd_addr[14]``                                                  ``parity[2]``  0, 329       1
+``dl_copy[2]`` B_REN      0         ``net13405``                                                            ``parity[0]``  3, 372       0
+``dl_copy[2]`` B_ADDR[8]  1         ``u_core.rd_addr[26]``                                                  ``parity[1]``  3, 374       1
+``corr_even`` A_MEN       0         ``u_core.u_path_estimator.corr_even.men``                               ``parity[0]``  6, 440       0
+``corr_even`` A_ADDR[0]   1         ``u_core.u_path_estimator.bank_addr[0]``                                ``parity[3]``  6, 459       0
+``corr_even`` A_DIN[22]   1         ``u_core.u_path_estimator.bank_din[22]``                                ``parity[1]``  6, 437       0
+``corr_odd`` A_WEN        1         ``u_core.u_path_estimator.corr_odd.wen``                                ``parity[1]``  7, 308       0
+``corr_odd`` A_ADDR[7]    0         ``u_core.u_path_estimator.bank_addr[15]``                               ``parity[2]``  7, 199       1
+``corr_odd`` A_DIN[40]    0         ``net12905``                                                            ``parity[3]``  7, 213       0
+``mag_store`` A_REN       1         ``u_core.u_path_estimator.mag_ren``                                     ``parity[2]``  2, 484       1
+``mag_store`` A_ADDR[4]   0         ``u_core.u_path_estimator.mag_addr[4]``                                 ``parity[7]``  2, 21        0
+``mag_store`` A_DIN[17]   0         ``u_core.u_path_estimator.mag_din[17]``                                 ``parity[5]``  2, 16        1
+========================  ========  ======================================================================  =============  ===========  ==========
+
+Some of the lines printed are quoted below.
+
+::
+
+   226 observed inputs reach their 294 macro pins
+   183 buffers on 156 of these paths lie below the observer's branch
+   scan shift: PASS
+   observe: dl_copy[*] A_ADDR[0] stuck at 1 changes 1 unloaded bits: chain 0 cell 141
+   observe: corr_even A_MEN stuck at 0 changes 1 unloaded bits: chain 6 cell 440
+   macro observe: PASS, 18 of 18 faults change their observation flop
+   dl_copy[*] A_ADDR[0] stuck at 1
+       chain 0 cell 141  u_core.u_delay_line.u_write_observer.parity[1]$_DFF_PN0_
+
+For ``A_ADDR[0]`` and ``A_DIN[13]`` of the copies, and for the enables of
+port A, port B of ``dl_copy[0]`` and ``corr_even``, the observer reads a net
+one or more buffers below the fault net, and the fault net is where the paths
+part. For ``A_DIN[13]`` this is ``net11853``, which feeds ``dl_copy[1]``
+through one buffer and the observer through another. That second buffer also
+feeds ``dl_copy[0]`` and ``dl_copy[2]`` through a third (``place11851``), whose
+output ``net11850`` the observer does not see.
+
 3 Limits and what was not run
 =============================
 
@@ -192,7 +293,29 @@ are left to the March C- algorithm and were not injected. ``tdo`` is read
 45 ns before the tester's strobe edge, which the zero-delay model reaches at
 once, so the TCK-to-TDO delay is not checked.
 
+The macro input observation shows 18 of the 226 observed inputs in a capture.
+For the other 208 the trace shows only that the observer reads a net on the
+way to the pin. Each fault is forced for the capture cycle alone. A real
+stuck-at fault on a net that is also a chain flop's output would break the
+shift as well, which the flush already tests. The observation flops cannot see
+the following, as the specification states (section 7.4):
+
+* the 183 buffers between the observer's branch and the pins of run 006's
+  scanned netlist, and any buffer or hold delay cell that later stages put
+  there (a fault forced on ``net11850`` changed no unloaded bit, own checks
+  record section 2.9)
+
+* the inputs tied in functional use, the outputs of the ``test_mode`` gates
+  on ``*_MEN``, and the functional side of the port switch inside each macro
+
 The following were not run:
+
+* The macro input observation on ``final.v``. Hold repair puts delay cells on
+  the SRAM inputs, and how many of them lie below the observer's branch was
+  not traced.
+
+* ``make check-macro-observe`` from a clean checkout. It ran on run 006's
+  netlist and database with the stage ``scan`` taken as made.
 
 * ``make test-final`` from a clean checkout through the whole flow. The
   target ran on the netlists of the flow run in progress, with the stage

@@ -174,6 +174,7 @@ module scan_shift_sim;
     shift_pattern(1, 1'b0);
     check_arrival("flush", 1'b0);
 
+`ifndef OBSERVE
     // Reset between load and unload. Every cell is loaded with 1 first, so
     // that a cell that misses the reset shows at the unload. clk stays low
     // until the cycle after rst_n rises, because a falling edge would move
@@ -196,6 +197,7 @@ module scan_shift_sim;
       end
     end
     check_arrival("after reset", 1'b1);
+`endif
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: %0d cells, bit strobed %0d cycles after it is driven, %0d mismatches",
@@ -207,7 +209,11 @@ module scan_shift_sim;
       $display("scan shift: FAIL, %0d mismatches, %0d strobes with dac_data[11:8] not 0", errors, unused_errors);
     end
 
+`ifdef OBSERVE
+    observe_run();
+`else
     capture_run();
+`endif
     $finish;
   end
 
@@ -342,5 +348,137 @@ module scan_shift_sim;
                changed, compared, unknown);
     end
   endtask
+
+`ifdef OBSERVE
+
+  // --------------------------------------------------------------------------
+  // Macro input observation
+  // --------------------------------------------------------------------------
+
+  `include "observe_faults.svh"
+
+  localparam int OBSERVE_SEED = 4;
+
+  logic [CHAINS-1:0] load   [MOST];
+  logic [CHAINS-1:0] clean  [MOST];
+  logic [CHAINS-1:0] unload [MOST];
+  logic              stuck  [FAULTS];
+
+  // One capture cycle, with the fault net forced from the drive point on.
+  // The rising edge at the start of the cycle still shifts, and a forced net
+  // that is also a flop output on a chain must not change that shift.
+  task capture_cycle (input int fault);
+    fork
+      tester_cycle('0, 1'b0, 1'b1, 1'b1, unload[0]);
+      begin
+        #(DRIVE);
+        if (fault >= 0) begin
+          fault_force(fault, stuck[fault]);
+        end
+      end
+    join
+  endtask
+
+  // First unload cycle, which releases the fault before the falling edge
+  task release_cycle (input int fault, input logic [CHAINS-1:0] scan_in);
+    fork
+      tester_cycle(scan_in, 1'b1, 1'b1, 1'b1, unload[1]);
+      begin
+        #(DRIVE);
+        if (fault >= 0) begin
+          fault_release(fault);
+        end
+      end
+    join
+  endtask
+
+  // The same pattern is loaded before every capture, first for the clean
+  // capture and then once for each fault, and each unload overlaps the next
+  // load. A fault net is held at the complement of its clean value at the
+  // capture edge, so the stuck-at value always differs from the clean one.
+  task observe_run();
+    int    period;
+    int    state;
+    int    seen;
+    int    failed;
+    int    changed;
+    int    expected_strobe;
+    string cells;
+    string separator;
+
+    period = longest + 2;
+    state  = OBSERVE_SEED;
+    for (int distance = 1; distance < period; distance++) begin
+      load[distance] = $random(state);
+    end
+    for (int distance = period - 1; distance > 0; distance--) begin
+      tester_cycle(load[distance], 1'b1, 1'b1, 1'b1, ignored);
+    end
+
+    seen   = 0;
+    failed = 0;
+    for (int fault = -1; fault < FAULTS; fault++) begin
+      capture_cycle(fault);
+      if (fault < 0) begin
+        for (int net = 0; net < FAULTS; net++) begin
+          stuck[net] = !fault_value(net);
+        end
+      end
+      release_cycle(fault, load[period - 1]);
+      for (int strobe = 2; strobe < period; strobe++) begin
+        tester_cycle(load[period - strobe], 1'b1, 1'b1, 1'b1, unload[strobe]);
+      end
+
+      if (fault < 0) begin
+        for (int strobe = 0; strobe < period; strobe++) begin
+          clean[strobe] = unload[strobe];
+        end
+        continue;
+      end
+
+      // Changed bits, named by chain and cell from the scan input
+      changed   = 0;
+      cells     = "";
+      separator = ":";
+      for (int strobe = 0; strobe < period; strobe++) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if (unload[strobe][chain] !== clean[strobe][chain]) begin
+            if (strobe >= 1 && strobe <= length[chain]) begin
+              cells = {cells, separator, $sformatf(" chain %0d cell %0d", chain, length[chain] - strobe)};
+            end else begin
+              cells = {cells, separator, $sformatf(" chain %0d strobe %0d", chain, strobe)};
+            end
+            separator = ",";
+            changed++;
+          end
+        end
+      end
+      expected_strobe = length[fault_chain(fault)] - fault_position(fault);
+      $display("observe: %s stuck at %b changes %0d unloaded bits%s", fault_label(fault), stuck[fault], changed,
+               cells);
+      if ($isunknown(stuck[fault])) begin
+        $display("observe: %s FAIL, the fault net is unknown in the clean capture", fault_label(fault));
+        failed++;
+      end else if ($isunknown(clean[expected_strobe][fault_chain(fault)])) begin
+        $display("observe: %s FAIL, the observation flop at chain %0d cell %0d is unknown in the clean capture",
+                 fault_label(fault), fault_chain(fault), fault_position(fault));
+        failed++;
+      end else if (unload[expected_strobe][fault_chain(fault)] === clean[expected_strobe][fault_chain(fault)]) begin
+        $display("observe: %s FAIL, the observation flop at chain %0d cell %0d does not change",
+                 fault_label(fault), fault_chain(fault), fault_position(fault));
+        failed++;
+      end else begin
+        seen++;
+      end
+    end
+
+    if (failed == 0 && seen == FAULTS) begin
+      $display("macro observe: PASS, %0d of %0d faults change their observation flop", seen, FAULTS);
+    end else begin
+      $display("macro observe: FAIL, %0d of %0d faults change their observation flop", seen, FAULTS);
+    end
+  endtask
+
+`endif
 
 endmodule

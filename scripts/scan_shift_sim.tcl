@@ -4,18 +4,30 @@
 # Scan shift and capture simulation of a chip netlist
 # ----------------------------------------------------------------------------
 
+# With -observe, the capture is replaced by one capture for each macro input
+# fault of macro_faults.tcl, compared with the same capture without a fault.
+set observe [expr {[lindex $argv 0] eq "-observe"}]
+if {$observe} {
+    set argv [lrange $argv 1 end]
+}
+
 set netlist     [expr {[llength $argv] > 0 ? [lindex $argv 0] : "build/shrikebill/scanned.v"}]
 set description [expr {[llength $argv] > 1 ? [lindex $argv 1] : [file join [file dirname $netlist] scan_chains.txt]}]
 set work        [expr {[llength $argv] > 2 ? [lindex $argv 2] : [file join [file dirname $netlist] scan_sim]}]
 set reference   [expr {[llength $argv] > 3 ? [lindex $argv 3] : ""}]
 set testbench   [file join [file dirname [info script]] scan_shift_sim.sv]
 source [file join [file dirname [info script]] sim_models.tcl]
+source [file join [file dirname [info script]] macro_faults.tcl]
 
 foreach input [concat [list $netlist $description] $reference] {
     if {![file exists $input]} {
         puts "scan shift: FAIL, no file $input"
         exit 1
     }
+}
+if {$observe && $reference ne ""} {
+    puts "macro observe: FAIL, a reference netlist is not used with -observe"
+    exit 1
 }
 file mkdir $work
 
@@ -37,20 +49,53 @@ if {[llength $arguments] != 16} {
 }
 
 # ----------------------------------------------------------------------------
+# Macro input faults
+# ----------------------------------------------------------------------------
+
+set compile_options {}
+if {$observe} {
+    if {[catch {trace_observed_inputs $netlist $description} inputs]} {
+        puts "macro observe: FAIL, $inputs"
+        exit 1
+    }
+    set paths 0
+    set buffers 0
+    set buffered 0
+    dict for {key input} $inputs {
+        foreach count [dict get $input unobserved] {
+            incr paths
+            incr buffers $count
+            incr buffered [expr {$count > 0}]
+        }
+    }
+    puts "[dict size $inputs] observed inputs reach their $paths macro pins"
+    puts "$buffers buffers on $buffered of these paths lie below the observer's branch"
+
+    set faults [lmap {observer field index} $macro_fault_list {dict get $inputs [list $observer $field $index]}]
+    write_fault_include $faults $work/observe_faults.svh
+    set compile_options [list -DOBSERVE -I$work]
+    puts [format "%-22s %-8s %-5s %-10s  %s" fault "word bit" flop unobserved "forced net"]
+    foreach fault $faults {
+        puts [format "%-22s %8d %5d %-10s  %s" [dict get $fault label] [dict get $fault bit] \
+            [dict get $fault tree] [join [dict get $fault unobserved] /] [dict get $fault net]]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 
 # Runs the testbench on one netlist and returns its output, or stops the
 # script with a failure when it does not compile.
 proc simulate {netlist work arguments} {
-    global testbench
+    global testbench compile_options
     if {[catch {netlist_models $netlist $work shells} models]} {
         puts "scan shift: FAIL, $models"
         exit 1
     }
     set started [clock seconds]
     set source [legal_netlist $netlist $work]
-    if {[catch {exec iverilog -g2012 -DFUNCTIONAL -o $work/scan_shift_sim.vvp -s scan_shift_sim $testbench \
+    if {[catch {exec iverilog -g2012 -DFUNCTIONAL {*}$compile_options -o $work/scan_shift_sim.vvp -s scan_shift_sim $testbench \
             $source {*}$models > $work/compile.log 2>@1}]} {
         puts [exec head -n 20 $work/compile.log]
         puts "scan shift: FAIL, $netlist does not compile"
@@ -82,6 +127,26 @@ if {$reference ne ""} {
 set output [simulate $netlist $work [concat $arguments +capture_write=$work/capture.txt $expect]]
 
 set failed 0
+if {$observe} {
+    set names [chain_cells $description]
+    foreach line [split $output \n] {
+        if {![regexp {^observe: (.*) stuck at (\S+) changes} $line -> label stuck]} continue
+        puts "$label stuck at $stuck"
+        foreach {match chain cell} [regexp -all -inline {chain (\d+) cell (\d+)} $line] {
+            puts [format "    chain %d cell %-4d %s" $chain $cell [dict get $names "$chain $cell"]]
+        }
+    }
+    if {![regexp -line {^scan shift: PASS$} $output]} {
+        set failed 1
+    }
+    if {![regexp -line {^macro observe: PASS} $output]} {
+        if {![regexp -line {^macro observe: FAIL} $output]} {
+            puts "macro observe: FAIL, the simulation stopped without a result"
+        }
+        set failed 1
+    }
+    exit $failed
+}
 if {![regexp -line {^scan shift: (PASS|FAIL)} $output]} {
     puts "scan shift: FAIL, the simulation stopped without a result"
     set failed 1
