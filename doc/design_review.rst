@@ -267,9 +267,10 @@ The findings are listed below.
        enables, the port switch inside each macro and the path from the
        observer's branch to the pin, with any buffers that placement puts
        on it, stay unobserved.
-     - a capture simulation of the scanned netlist that forces a fault on
-       one address, data and enable bit of each macro and compares the
-       unloaded data (not yet written)
+     - ``make check-macro-observe``: a capture simulation of the scanned
+       netlist that forces one address, data and enable bit of each macro
+       port and finds each fault in its mapped observation flop (18 of 18
+       on run 006)
    * - CR-1
      - The flow timed the converter, ring and JTAG ports from the mean
        register arrival of each tree, while the mode constraints, as

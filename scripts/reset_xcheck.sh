@@ -55,6 +55,12 @@ for model in "${models[@]}"; do
     [[ -f $model ]] || fail "no model $model"
 done
 
+# The bond pads of a final netlist have no model; each is an empty shell on
+# its pad net
+mkdir -p "$work"
+printf 'module bondpad_70x70 (inout pad);\nendmodule\n' > "$work/bondpad.v"
+models+=("$work/bondpad.v")
+
 # ----------------------------------------------------------------------------
 # Compile and run
 # ----------------------------------------------------------------------------

@@ -8,7 +8,7 @@ correlator over all 512 lags), applies the output gain and drives the
 transmit DAC. The core runs at 117.5 MHz, one 12-cycle slot per sample. The
 chip has scan, an IEEE 1149.1 TAP and March C- BIST of its six SRAMs.
 
-![final routed chip, run 005](runs/final_005.png)
+![final routed chip, run 006](runs/final_006.png)
 
 ## Targets and results
 
@@ -54,10 +54,14 @@ final netlist (`make test-final`); the hand-off views (`make handoff`); the
 integration notes and tester description.
 
 In closure (findings CR-1 to CR-6 in `doc/design_review.rst`): the flow now
-repairs in the sign-off modes themselves, and run 006 met setup and hold in
-every mode at both corners at global routing (`runs/006_mode_repair.rst`).
-Run 006 has not had a whole sign-off run yet, so the table above still
-gives run 005.
+repairs in the sign-off modes themselves. Run 006 (commit 9eb59fa) met
+setup and hold in every mode at both corners at global routing, routed
+with 0 violations, and in the sign-off groups that were run on it
+(`runs/006_mode_repair.rst`) leaves -0.490 ns of setup on 24 estimator
+endpoints and -0.051 ns of hold on 2 ADC scan-data pins; equivalence,
+structure, parasitics and every test-mode timing item pass there. DRC,
+LVS, the gate-level bench, power and IR drop were not run on run 006, so
+the table above still gives the whole run 005.
 
 Open, each with its figure in `signoff/pending`: everything that failed in
 run 005 until a whole run of the current flow shows it closed; skew in
