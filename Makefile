@@ -201,7 +201,7 @@ handoff: gds views
 check-skew: final
 	@failed=0; \
 	for mode in $(MODES); do \
-	    MODE=$$mode $(OPENROAD) scripts/clock_skew.tcl 2>&1 | grep -v "^\[INFO ODB" | tee $(BUILD_DIR)/reports/skew_$$mode.txt; \
+	    { MODE=$$mode $(OPENROAD) scripts/clock_skew.tcl 2>&1 || true; } | grep -v "^\[INFO ODB" | tee $(BUILD_DIR)/reports/skew_$$mode.txt; \
 	    grep -q "^PASS" $(BUILD_DIR)/reports/skew_$$mode.txt || failed=1; \
 	done; \
 	exit $$failed

@@ -138,3 +138,16 @@ routing to extracted wires and need their cause found (the picture
 ``runs/final_006.png`` shows the estimator logic spread along the west
 arm). The crossing entries, the SRAM pin loads, the lockup-latch clock nets
 and the pad wires on TopMetal2 are the next closure items.
+
+5 Own checks on run 006
+=======================
+
+On the final layout with extracted parasitics, the skew script reads
+1.026 ns in ``shift`` and ``capture`` at the slow corner, with lockup
+latches as both the earliest and the latest sink (``scan_lockup_5_0``,
+``scan_lockup_2_2``), 0.645 ns on ``clk`` in ``bist`` and ``tap``, and
+0.611 ns on the ``tck`` tree, all against 0.6 ns; every fast-corner figure
+is within 0.37 ns. The four-state reset simulation passes on the final
+netlist, and the chain trace and the scan shift and capture simulation of
+``final.v`` pass. The ``check-skew`` target used to stop at the first
+failing mode; it now measures every mode.

@@ -33,7 +33,7 @@ command's from that run unless the row names another source.
 | Pin-to-pin latency | 656.25 ns, fixed | 546.88 ns, constant (bench, RTL) | 005 |
 | Coverage | 90% of lines and branches | 99.5% and 97.2% | 005 |
 | Mutants | 85% of all, 70% of control | 86.7% and 85.0% | 005 |
-| Skew within a domain | 0.6 ns | not measured on the final layout (SPEF did not read); 0.94 ns estimate in shift and capture on the run 003 tree | 003 |
+| Skew within a domain | 0.6 ns | 1.026 ns in shift and capture, 0.645 ns on clk in bist and tap, 0.611 ns on tck (own script, extracted, slow corner) | 006 |
 | Hold buffers | under 8% of cell area | 2.31% (own script) | 005 |
 | Static IR drop | 1.6% per rail at the workload | not run (final netlist unreadable) | 005 |
 | Memory BIST and TAP session, final netlist | pass in simulation | 32 of 32 checks, and a stuck read-data bit is reported on its own macro (zero delay, delay cells renamed in a copy) | test-final on run 005's netlist |
@@ -65,7 +65,7 @@ the table above still gives the whole run 005.
 
 Open, each with its figure in `signoff/pending`: everything that failed in
 run 005 until a whole run of the current flow shows it closed; skew in
-shift and capture (0.848 ns on the run 006 tree, lockup latches late);
+shift and capture (1.026 ns on run 006, lockup latches at both ends);
 SRAM pin slew and load; lockup-latch clock slew; pad wires on TopMetal2;
 metal density over the macros; IR drop and power; the bench's selection
 runs on seeds taken by rule (`tap_selection`); the capture simulation of
