@@ -323,3 +323,15 @@ The following were not run:
 
 * The reset check on ``final.v`` (``make reset-xcheck-final``). It stops in
   Icarus on the same instance names, and its script does not rename them.
+
+2.5 Final netlist of run 006
+----------------------------
+
+``make test-final`` ran on the final netlist of run 006 (commit 9eb59fa)
+as written by the flow, with no renaming, since the delay cells now have
+nets of their own names. The chain trace, the scan shift simulation and the
+capture against ``scanned.v`` passed (3,822 strobed bits compared, 178
+unknown in the reference, 2,072 changed by the capture). The TAP and BIST
+run passed its 32 checks without a fault (435 s), and with the stuck read
+bit on port B of ``dl_copy[1]`` BIST_RESULT reported that macro (423 s).
+The other eight macro faults were not repeated on this netlist.

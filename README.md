@@ -36,8 +36,8 @@ command's from that run unless the row names another source.
 | Skew within a domain | 0.6 ns | 1.026 ns in shift and capture, 0.645 ns on clk in bist and tap, 0.611 ns on tck (own script, extracted, slow corner) | 006 |
 | Hold buffers | under 8% of cell area | 2.31% (own script) | 005 |
 | Static IR drop | 1.6% per rail at the workload | not run (final netlist unreadable) | 005 |
-| Memory BIST and TAP session, final netlist | pass in simulation | 32 of 32 checks, and a stuck read-data bit is reported on its own macro (zero delay, delay cells renamed in a copy) | test-final on run 005's netlist |
-| Scan shift and capture, final netlist | every chain | 8 chains shift, and the capture matches the scanned netlist (zero delay, renamed copy) | test-final on run 005's netlist |
+| Memory BIST and TAP session, final netlist | pass in simulation | 32 of 32 checks, and a stuck read-data bit is reported on its own macro (zero delay) | test-final, 006 |
+| Scan shift and capture, final netlist | every chain | 8 chains shift, and the capture matches the scanned netlist (zero delay) | test-final, 006 |
 
 ## Status
 
