@@ -2050,22 +2050,79 @@ module shrikebill_tb;
     dac_low_time = $realtime;
   end
 
+  // In test mode the pin map of the interface specification (Test mode, pin
+  // map) gives dac_data[7:0] to the scan outputs of chains 0 to 7 and holds
+  // dac_data[11:8] at 0. A netlist with stitched chains drives the scan
+  // outputs; the RTL and the netlist before scan insertion hold them at 0.
+  // A flush holds the scan enable (adc_data[8]) at 1 and one pattern on all
+  // eight scan inputs for longer than the longest chain (493 flops in the
+  // integration notes; the flush allows for chains up to SCAN_CHECK_FROM),
+  // and then every scan output reads the pattern, or every one reads 0 where
+  // no chain exists. The inverted pattern follows, with the same answer.
+  localparam int         SCAN_FLUSH_CYCLES = 1200;
+  localparam int         SCAN_CHECK_FROM   = 600;
+  localparam logic [7:0] SCAN_PATTERN      = 8'hA6;
+
   task automatic check_test_mode(input string what);
-    int edges;
+    int         edges;
+    bit         decided;
+    bit         chains;
+    logic [7:0] pattern;
+    logic [7:0] expected;
     test_clock_edges = 0;
     test_window      = 1;
     edges            = 0;
+
+    // random scan data and scan enable, as a tester's patterns drive them
     repeat (64) begin
       @(posedge clk);
       edges++;
       adc_data = 12'(next_random() & 12'h1FF);
       #(clk_period / 4);
-      if (dac_data !== 12'h000)
-        fail($sformatf("dac_data 0x%03h in test mode %s, expected 0", dac_data, what));
+      if (dac_data[11:8] !== 4'h0)
+        fail($sformatf("dac_data 0x%03h in test mode %s, expected 0 on bits 11 to 8", dac_data, what));
     end
+
+    // flush with a pattern and then with its inverse
+    decided = 0;
+    chains  = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      pattern = (phase == 0) ? SCAN_PATTERN : ~SCAN_PATTERN;
+      for (int cycle = 0; cycle < SCAN_FLUSH_CYCLES; cycle++) begin
+        @(posedge clk);
+        edges++;
+        adc_data = {3'b000, 1'b1, pattern};
+        #(clk_period / 4);
+        if (dac_data[11:8] !== 4'h0)
+          fail($sformatf("dac_data 0x%03h in test mode %s, expected 0 on bits 11 to 8", dac_data, what));
+        if (cycle >= SCAN_CHECK_FROM) begin
+          if (!decided) begin
+            chains  = (dac_data[7:0] === pattern);
+            decided = 1;
+          end
+          expected = chains ? pattern : 8'h00;
+          if (dac_data[7:0] !== expected)
+            fail($sformatf("scan outputs dac_data[7:0] 0x%02h after a flush of 0x%02h in test mode %s, expected 0x%02h (%s)",
+                           dac_data[7:0], pattern, what, expected, chains ? "chains present" : "no chains"));
+        end
+      end
+    end
+    if (chains) note($sformatf("scan outputs in test mode %s: every chain passes the flush pattern and its inverse", what));
+    else        note($sformatf("scan outputs in test mode %s: held at 0, no chains", what));
+
     test_window = 0;
     if (test_clock_edges < edges - 1)
       fail($sformatf("dac_clk rose %0d times in %0d clk cycles of test mode %s", test_clock_edges, edges, what));
+
+    // The flush leaves pattern bits in every flop, the TAP's among them, so
+    // rst_n is pulsed with the scan enable low, as between load and unload.
+    @(posedge clk);
+    adc_data = 12'h000;
+    #(clk_period / 4);
+    rst_n = 1'b0;
+    #(RST_MIN);
+    rst_n = 1'b1;
+    #(4 * clk_period);
   endtask
 
   task automatic enter_test_mode(input string what);
