@@ -14,7 +14,7 @@ specification was written. The change from 24 to 12 active taps after the
 trial synthesis was reviewed in the same way, which gave TR-1 to TR-6. TR-7
 came from the timing of the first clock tree. CR-1 to CR-6 came from
 reading the first whole sign-off run and the testbench after RTL freeze, and
-CR-7 to CR-12 from reading run 006.
+CR-7 to CR-12 from reading run 006, and CR-13 to CR-15 from reading run 007.
 CR-4 closes TR-4. Each fix below is built into the design,
 and the last column names the testbench run or sign-off check that covers
 it.
@@ -395,6 +395,27 @@ The findings are listed below.
        but not forced fails.
      - ``make test-final`` on run 006's and run 007's final netlists,
        recorded in the production-test record
+   * - CR-13
+     - The testbench's ``test_entry`` run expected 0 on all twelve
+       ``dac_data`` bits in test mode. The pin map of the interface
+       specification gives ``dac_data[7:0]`` to the scan outputs, and the
+       run drives a random scan enable on ``adc_data[8]``, so the final
+       netlists of runs 006 and 007 read 0x044 and 0x004 there, from every
+       start. The check held only where no chain exists.
+     - high
+     - A bench fault, corrected to the pin map. ``dac_data[11:8]`` must read
+       0 on every test-mode cycle and ``dac_clk`` must follow ``clk``. A
+       flush then holds the scan enable at 1 and 0xA6 on the eight scan
+       inputs for 1,200 cycles, then 0x59. From cycle 600 of each, every
+       scan output must read the pattern where chains exist, or every one
+       0 where none does. A reset pulse follows, since the flush loads the
+       TAP too. Entry, exit, the idle and running clocks and the
+       narrow-pulse check are unchanged. Runs 006 and 007 keep their
+       recorded failure.
+     - ``test_entry`` on run 007's final netlist from three seeds and all
+       ones, and on its synthesized netlist and the RTL (no chains); a
+       copy of the final netlist with one chain's last scan input tied low
+       fails it. Sign-off ``gatesim`` in run 008
 
 2 Requirements
 ==============

@@ -2102,8 +2102,8 @@ module shrikebill_tb;
           end
           expected = chains ? pattern : 8'h00;
           if (dac_data[7:0] !== expected)
-            fail($sformatf("scan outputs dac_data[7:0] 0x%02h after a flush of 0x%02h in test mode %s, expected 0x%02h (%s)",
-                           dac_data[7:0], pattern, what, expected, chains ? "chains present" : "no chains"));
+            fail($sformatf("scan outputs dac_data[7:0] 0x%02h after a flush of 0x%02h in test mode %s, expected 0x%02h",
+                           dac_data[7:0], pattern, what, expected));
         end
       end
     end
