@@ -451,7 +451,9 @@ listed below, or the order is stated to be free.
    * - Reset against the BIST start request
      - No reset starts the BIST, whatever number of BIST_START instructions
        came before it. A BIST_START that passes Update-DR while ``rst_n`` is
-       low is lost.
+       low is lost, and so is one that passes it on the first or second
+       ``tck`` edge after ``rst_n`` rises, because the ``tck`` domain follows
+       its inputs from the third or fourth edge (section 8.1).
    * - ``rst_n`` during a BIST run
      - The run stops, done and the fail bits clear, and ``dp_hold`` returns
        to 0, so the datapath clears its memories and becomes ready.

@@ -1519,6 +1519,18 @@ module shrikebill_tb;
     wait_aligned(1500, "at 1% over the converter rate");
     adc_period = 12.05 * clk_period;
     wait_aligned(3000, "at the core's full rate");
+
+    // At an eighth of the converter rate the slots start about 103 cycles
+    // apart, and the LMS lane must update each tap once a sample and then
+    // stay idle. The period is changed after the I half has been sampled,
+    // because the DAC sampler would otherwise wait a new quarter period in an
+    // old half.
+    @(posedge adc_clk);
+    #(adc_period / 4 + 1.0);
+    adc_period = 8.0 * ADC_PERIOD;
+    wait_aligned(3150, "at an eighth of the converter rate");
+    @(posedge adc_clk);
+    #(adc_period / 4 + 1.0);
     adc_period = ADC_PERIOD;
     wait_samples(20);
     if (alignments != aligned) fail("the alignment was lost between rates");
@@ -1569,6 +1581,30 @@ module shrikebill_tb;
     if (data_out !== {pattern[62:0], 1'b0}) fail("the TAP session lost bits across the rst_n pulse");
     wait_aligned(300, "after rst_n");
     note("rst_n alone passed");
+
+    // BIST_START across rst_n, with Update-DR at the second tck edge after
+    // the release. The start toggle leaves its two-flop reset synchronizer no
+    // earlier than that edge, so the request must be lost.
+    tap_instruction(IR_BIST_START);
+    fork
+      jtag.shift_dr(1, 64'h1, data_out);
+      begin
+        @(negedge tck);
+        @(posedge tck);
+        #3.7;
+        expect_hold();
+        rst_n = 1'b0;
+        shadow_reset();
+        #(3 * TCK_PERIOD + 46.3);
+        rst_n = 1'b1;
+        expect_release($realtime, $realtime);
+      end
+    join
+    if (data_out[0] !== 1'b0) fail("BIST_START register captured 1");
+    repeat (2) @(posedge ring_clk);
+    status_expect(STATUS_BIST_ACTIVE, 0, "after a BIST_START at the second tck edge after rst_n");
+    wait_aligned(300, "after the lost BIST_START");
+    note("BIST_START at the release of rst_n passed");
 
     // trst_n alone: the datapath keeps running
     tap_instruction(IR_BYPASS);
