@@ -416,6 +416,44 @@ The findings are listed below.
        ones, and on its synthesized netlist and the RTL (no chains); a
        copy of the final netlist with one chain's last scan input tied low
        fails it. Sign-off ``gatesim`` in run 008
+   * - CR-14
+     - Run 007's mutation check left seven survivors, and three of them
+       showed gaps in the bench. No run sent a BIST_START whose Update-DR
+       fell on the second ``tck`` edge after ``rst_n`` rises. A start-toggle
+       reset that was released one edge early (``first_stage`` of
+       ``u_tck_chip_reset`` stuck at 1 or never reset) therefore started a
+       BIST unnoticed. No run left the slots more than about 72 cycles
+       apart, which is the gap an LMS lane needs before its write counter
+       wraps back onto taps 0 to 11 when ``select_active`` never clears.
+     - low
+     - None in the design. The ``reset`` run sends a BIST_START across an
+       ``rst_n`` pulse, with Update-DR on the second ``tck`` edge after the
+       release, and expects ``STATUS.bist_active`` to stay 0. The
+       ``back_to_back`` run adds 150 checked samples at an eighth of the
+       converter rate, which puts the slots about 103 cycles apart. No
+       output can show the other four survivors. ``move_lag`` is loaded
+       in the same cycle as ``move_pending``, before ``move_valid`` can read
+       it. ``check_a[1]`` changes a result only when a macro is faulty. The
+       extra odd-bank reads in group 42 return data that no write or dump
+       uses. The early functional request of the ring clock switch always
+       falls inside the ``rst_n`` pulse that ends a test-mode exit.
+     - ``test=reset`` and ``test=back_to_back``, which fail on mutants 21,
+       106 and 90 and pass on the design; ``make test-final`` (forced
+       read-data faults) forces such a fault on the final netlist, but was
+       not run on mutant 5
+   * - CR-15
+     - Every flow stage read the ORFS platform's copy of the standard-cell
+       and pad Liberty (revision 0.1.3), while sign-off reads the kit's
+       (0.1.4), which differs in pin capacitances and arcs. Sign-off timed
+       an ADC hold path of run 007 0.017 ns apart from the flow.
+     - medium
+     - Synthesis and every later stage, the mode constraints and the
+       hand-off views read the kit's cell and pad Liberty at each corner.
+       A second build of the same commit through global routing met every
+       mode after repair, with +0.198 ns setup in func (run 007: +0.117),
+       +0.054 ns in shift and capture (+0.174) and +0.052 ns hold (+0.056),
+       and no overflow.
+     - the trial build through global routing; sign-off ``slack`` in run 008
 
 2 Requirements
 ==============

@@ -5,6 +5,10 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# Liberty of cells and pads comes from the kit, the revision that sign-off
+# reads; the ORFS platform carries an older one (CR-15)
+set cell_lib_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set pad_lib_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 set build_dir    $::env(BUILD_DIR)
 set sdc_file     $::env(SDC_FILE)
 
@@ -35,11 +39,11 @@ proc read_physical_views {} {
 
 # The SRAM kit has no -40 C view, so the fast corner takes its -55 C one
 set corner_libraries(slow) [list \
-    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+    $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $pad_lib_dir/sg13g2_io_slow_1p08V_3p0V_125C.lib]
 set corner_libraries(fast) [list \
-    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+    $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $pad_lib_dir/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach master $sram_masters {
     lappend corner_libraries(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
     lappend corner_libraries(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib

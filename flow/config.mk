@@ -15,10 +15,12 @@ export VERILOG_FILES     ?= $(shell python3 -c "import json; print(' '.join(json
 export SDC_FILE           = flow/sdc/flow.sdc
 
 # ----------------------------------------------------------------------------
-# Libraries at the slow corner
+# Libraries at the slow corner: cells and pads from the kit, the revision that
+# sign-off reads, not the ORFS platform's older copy (CR-15)
 # ----------------------------------------------------------------------------
 
 SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_LIB    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_NAMES = RM_IHPSG13_2P_512x32_c2_bm_bist \
              RM_IHPSG13_1P_256x48_c2_bm_bist \
              RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -27,8 +29,8 @@ export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).le
                          $(PLATFORM_DIR)/lef/sg13g2_io.lef \
                          $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib) \
-                         $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-export LIB_FILES       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export LIB_FILES       = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                          $(ADDITIONAL_LIBS)
 
 # ----------------------------------------------------------------------------
