@@ -108,20 +108,27 @@ if {$step eq "check"} {
 set report [open $reports/eco.txt w]
 report_scenes $report "routed database, extracted"
 
-# Sign-off reads the kit's own Liberty, a later revision than the platform's
-# copy that the flow reads, which moved one ADC input hold path by 0.017 ns.
-# Slack under 0.02 ns is therefore repaired as well.
+# Slack under 0.02 ns is repaired as well, as a margin for the difference
+# between this stage's timing and sign-off's
 set trigger_margin 0.02
 
-set failing {}
-foreach mode $flow_modes {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene [scene_name $mode $corner]]
-        foreach {check side} {setup max hold min} {
-            if {[sta::time_sta_ui [sta::worst_slack_scene $scene $side]] < $trigger_margin} { lappend failing "$mode $corner $check" }
+# Scenes whose setup or hold slack is under the trigger margin
+proc short_scenes {check} {
+    global flow_modes trigger_margin
+    set side [dict get {setup max hold min} $check]
+    set short {}
+    foreach mode $flow_modes {
+        foreach corner {slow fast} {
+            set scene [sta::find_scene [scene_name $mode $corner]]
+            if {[sta::time_sta_ui [sta::worst_slack_scene $scene $side]] < $trigger_margin} {
+                lappend short "$mode $corner $check"
+            }
         }
     }
+    return $short
 }
+
+set failing [concat [short_scenes setup] [short_scenes hold]]
 
 set electrical [electrical_violators]
 puts $report [format "  %-32s %10d" "pins over slew or load" [llength $electrical]]
@@ -198,22 +205,34 @@ foreach name [electrical_violators] {
 puts "eco: $sized_drivers macro input drivers sized up"
 elapsed "macro input drivers"
 
+# Timing is repaired only where it is short after the design repair. In run
+# 008 a hold repair of paths that were already met put a delay cell on a pad
+# net that also feeds a scan input, and shift setup went from +0.049 to
+# -0.089 ns once extracted. Hold repair therefore also keeps the setup margin.
 # Wires that the ECO adds are not extracted until the final stage, so the
-# repair keeps a small margin over them
+# repair keeps a small margin over them.
 set setup_margin 0.05
 set hold_margin  0.03
-repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -skip_last_gasp -repair_tns 100
-elapsed "setup repair by sizing"
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100
-elapsed "setup repair"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
-elapsed "hold repair"
+set short_setup [short_scenes setup]
+if {[llength $short_setup]} {
+    puts "eco: setup repair for [join $short_setup {, }]"
+    repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -skip_last_gasp -repair_tns 100
+    elapsed "setup repair by sizing"
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100
+    elapsed "setup repair"
+}
+set short_hold [short_scenes hold]
+if {[llength $short_hold]} {
+    puts "eco: hold repair for [join $short_hold {, }]"
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 1
+    elapsed "hold repair"
+}
 
 # Hold repair can leave a few endpoints. Each gets a delay cell ahead of its
 # pin where the setup slack there leaves room for it.
 set delay_cell sg13g2_dlygate4sd3_1
 set delay_cells 0
-foreach scene [flow_scenes] {
+foreach scene [expr {[llength $short_hold] ? [flow_scenes] : {}}] {
     foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin \
                       -group_path_count 20 -endpoint_path_count 1] {
         set pin [$path pin]
