@@ -92,10 +92,24 @@ proc electrical_violators {} {
     return [lsort -unique $pins]
 }
 
+# Sign-off holds clock pins to 150 ps of slew at the typical corner. A lockup
+# latch that the tree script hangs on an upper tree net can lie 500 um from
+# its driver, and in run 008 one enable read 176 ps there and 258 ps at the
+# slow corner. Enables over 0.2 ns at the slow corner get a buffer of their
+# own beside the driver, which also takes the long branch off the tree net.
+proc slow_latch_enables {} {
+    set pins {}
+    foreach pin [get_pins -quiet scan_lockup_*/GATE_N] {
+        if {[get_property $pin slew_max] > 0.2} { lappend pins $pin }
+    }
+    return $pins
+}
+
 if {$step eq "check"} {
     set report [open $reports/eco.txt a]
     report_scenes $report "after the ECO, extracted"
     puts $report [format "  %-32s %10d" "pins over slew or load" [llength [electrical_violators]]]
+    puts $report [format "  %-32s %10d" "lockup enables over 0.2 ns" [llength [slow_latch_enables]]]
     close $report
     puts [exec cat $reports/eco.txt]
     exit
@@ -134,6 +148,12 @@ set electrical [electrical_violators]
 puts $report [format "  %-32s %10d" "pins over slew or load" [llength $electrical]]
 if {[llength $electrical]} {
     lappend failing "slew or load on [llength $electrical] pins"
+}
+
+set slow_latch_enables [slow_latch_enables]
+puts $report [format "  %-32s %10d" "lockup enables over 0.2 ns" [llength $slow_latch_enables]]
+if {[llength $slow_latch_enables]} {
+    lappend failing "slew on [llength $slow_latch_enables] lockup enables"
 }
 
 if {![llength $failing]} {
@@ -179,6 +199,16 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 global_route -start_incremental
+
+foreach pin $slow_latch_enables {
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+    set latch [get_name [get_cells -of_objects $pin]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pin \
+        -location [list [microns $x] [microns $y]] -buffer_name ${latch}_enable -net_name ${latch}_enable
+    puts "eco: [get_full_name $pin] at [get_property $pin slew_max] ns gets a buffer beside [get_full_name $driver]"
+}
 
 # Global routing reads some long nets faster than extraction, so a few
 # drivers and macro inputs come out over their slew limits
