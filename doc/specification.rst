@@ -791,10 +791,8 @@ Some faults at the macro interface remain outside both scan and BIST:
 8 Floorplan
 ===========
 
-All sizes in this section are estimates until a placement run measures them.
-The logic area is the trial synthesis figure at 12 taps, taken before buffers,
-scan and clock tree, and the SRAM timing figures rest on the kit's Liberty
-models of the macros.
+The sizes in section 8.4 are those of run 010's floorplan and placement. The
+SRAM timing figures rest on the kit's Liberty models of the macros.
 
 8.1 Core and notch
 ------------------
@@ -817,9 +815,9 @@ Region                       Contents
 South edge                   ``dl_copy[0]`` (lane) and ``dl_copy[1]`` (LMS), MX with pins up
 Band above them (~350 um)    delay-line write bus and read flops, filter lane, LMS lane, coefficients
 Second macro row, west       ``dl_copy[2]`` (estimator), R0 with pins down, facing the band
+Second macro row, east       ``mag_store``, R0 with pins down, facing the band
 West arm, upper part         ``corr_even`` (MX) and ``corr_odd`` (R0) as a facing pair with the
-                             correlator in the 150 um channel between them, ``mag_store`` (R0) at
-                             the northwest corner beside ``corr_odd``, tap selector
+                             correlator in the 150 um channel between them, tap selector
 Inner corner of the notch    converter interface core side, output gain, stability monitor
 East edge below the notch    ADC capture and input FIFO
 North edge beside the notch  output buffer read side, DAC launch, ``dac_clk``
@@ -883,38 +881,49 @@ One 2P copy is 150,650 um2, one bank 70,850 um2 and ``mag_store``
 79,720 um2. The halo column adds 20 um on each side, which is an upper bound
 because a macro against the core edge needs none on that side.
 
-Three rules bound the core side a. Utilization asks that the L, less the
-notch and the halos, holds the logic area A at 53%. The 13 ADC pads below the
-notch and the 13 DAC pads beside it need about 13 x 80 = 1,040 um each, so the
-arms along the notch must be at least that long. The top row of the west arm,
-``corr_odd`` and ``mag_store`` with their halos, must end west of the notch.
-The bounds are listed below, with A = 490,639 um2 from the trial synthesis.
+The floorplan script sizes the core from the netlist and the die from the
+pads. It takes the standard-cell area once the flops are scan flops and
+synthesis buffers are removed, and allows 7% for the buffers and resizing of
+placement. The core is the smallest square, in steps of one row (3.78 um),
+in which the macro plan of section 8.2 fits and the L, less the notch and
+the macro outlines grown by their halos, holds that area at 53%. The die
+then grows in 1 um steps until every pad group of section 8.3 fits on its
+side. The core sits in the northeast of the ring, 45 um inside the pads, so
+that the converter groups can run along the north and east edges up to the
+notch. The figures of run 010 are listed below.
 
-=====================  ==============================================  ==========
-Bound                  Rule                                            a (um)
-=====================  ==============================================  ==========
-Utilization            0.91 x a^2 = A / 0.53 + 0.873 mm2               1,406
-Converter pads         0.7 x a >= 1,040 um                             1,486
-West arm top row       0.7 x a >= 596.48 + 40 + 416.64 + 20 um         1,533
-=====================  ==============================================  ==========
+================================  ========================  ===================================
+Quantity                          Run 010                   Rule
+================================  ========================  ===================================
+Standard-cell area                550,327 um2               after scan flops, without buffers
+Area for placement                1,111,000 um2             x 1.07 / 0.53
+Core                              1,457.76 x 1,459.08 um    smallest square that holds it
+Notch                             437.76 x 438.48 um        30% of each side, on the grid
+Placeable area of the L           1,124,216 um2             core less notch and keep-outs
+Utilization before placement      49.0%                     cell area over placeable area
+Utilization after placement       52.8%                     with repair buffers
+Die                               2,365 x 2,365 um          smallest that holds the pads
+================================  ========================  ===================================
 
-The outline follows from whichever bound is larger. At 12 taps the pads and
-the west arm set the core at about 1,500 um or more, while the logic alone
-would fit in about 1,410 um before buffers, scan and clock tree are added.
-Note that the utilization therefore comes out below 53%. At a side of 1,535 um
-the L leaves about 1.34 mm2 after the notch and the clipped halos, which is
-37% for the logic area of the trial synthesis.
+The converter groups set the die. Each holds IOVSS, 13 signal pads and
+IOVDD, 80 um apart, with an I/O filler of 10 um on each side of both supply
+pads, so it is 1,240 um long. It starts 320 um from the die's corner and
+must end at the notch. At 2,365 um the ADC group leaves 1.1 um below the
+notch and the DAC group 1.9 um beside it. At 2,364 um the core moves down by
+one row and the ADC group no longer fits.
+
+The ring is therefore larger than the core needs. Between the pads and the
+core the north and east sides keep the 45 um margin, which holds the core
+ring, while the west and south sides have about 222 um and 221 um. These
+bands hold no cells, and the supply straps cross them to the pads. The
+logic sets the core at 53% utilization, and the pad groups beside the notch
+set the die.
 
 The other dimensions fit at that size. The south row needs 1,411 um of the
-width (two copies and 40 um between them). The two copy rows and the band
-reach 790 um, and the correlator pair with its channel takes 388 um below the
-north edge, which together leave over 300 um in the west arm.
-
-The die adds the pad ring, the core ring and their spacing on every side. Along
-the notch the die is pad-limited, because the north edge must hold a corner
-cell, the DAC group up to the notch and the notch's own width, and the east
-edge likewise with the ADC group. The floorplan script grows the die until
-every pad group fits, and the run records give the measured outline.
+1,457.76 um width (two copies and 40 um between them). The two copy rows and
+the band reach 790 um, and the correlator pair with its channel takes 388 um
+below the north edge, which leaves 282 um in the west arm between the second
+row and ``corr_even``. ``mag_store`` takes the east end of the second row.
 
 9 Power grid
 ============
