@@ -13,8 +13,14 @@ is built with 12 active taps and six SRAMs on a die of 2,365 um square, whose
 size is set by the converter pads along the notch. The ports and registers are
 defined in the Shrikebill-EC Interface Specification.
 
-The chip is not signed off. Figures in these notes name the run that measured
-them, and a figure that no run has measured yet is marked as not measured.
+This is release 1.0, the layout of run 010 at commit d98658a. Run 010 ran
+every stage and the sign-off command from an empty build and ended in
+SIGNOFF OPEN on one ``tool:`` item. The sign-off command counts the 38
+signal ports, which lie on TopMetal2 over the bond pads where the bond wires
+land, against the Metal5 routing limit. ``make check-top-layer`` found no
+signal wire or via above Metal5 in run 010's final database. Every other
+check of the sign-off command and every own check passed. Figures in these
+notes name the run that measured them.
 
 2 Pads
 ======
@@ -29,28 +35,28 @@ side runs at the 1.2 V of VDD. The coordinates are the centers of the 70 um
 bond pads, with the origin at the lower-left corner of the die outline.
 
 The pad list below is generated text. ``scripts/pad_table.tcl`` writes it
-from the final database of the run at commit 790947a
+from the final database of run 010 at commit d98658a
 (``build/shrikebill/final/final.odb``), and ``make handoff`` writes the same
 table into the hand-off folder. It is pasted here unchanged.
 
 =====  ===================  ================  ==========================  =====  ======  ======  ======
 Order  Pad                  Signal            Cell                        Drive  Supply  X (um)  Y (um)
 =====  ===================  ================  ==========================  =====  ======  ======  ======
-N1     ``pad_iovss_n0``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   373.0   2260.0
-N2     ``pad_dac_data_11``  ``dac_data[11]``  ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   463.0   2260.0
-N3     ``pad_dac_data_10``  ``dac_data[10]``  ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   543.0   2260.0
-N4     ``pad_dac_data_9``   ``dac_data[9]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   623.0   2260.0
-N5     ``pad_dac_data_8``   ``dac_data[8]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   703.0   2260.0
-N6     ``pad_dac_data_7``   ``dac_data[7]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   783.0   2260.0
-N7     ``pad_dac_data_6``   ``dac_data[6]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   863.0   2260.0
-N8     ``pad_dac_clk``      ``dac_clk``       ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   943.0   2260.0
-N9     ``pad_dac_data_5``   ``dac_data[5]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1023.0  2260.0
-N10    ``pad_dac_data_4``   ``dac_data[4]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1103.0  2260.0
-N11    ``pad_dac_data_3``   ``dac_data[3]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1183.0  2260.0
-N12    ``pad_dac_data_2``   ``dac_data[2]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1263.0  2260.0
-N13    ``pad_dac_data_1``   ``dac_data[1]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1343.0  2260.0
-N14    ``pad_dac_data_0``   ``dac_data[0]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1423.0  2260.0
-N15    ``pad_iovdd_n0``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   1513.0  2260.0
+N1     ``pad_iovss_n0``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   371.0   2260.0
+N2     ``pad_dac_data_11``  ``dac_data[11]``  ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   461.0   2260.0
+N3     ``pad_dac_data_10``  ``dac_data[10]``  ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   541.0   2260.0
+N4     ``pad_dac_data_9``   ``dac_data[9]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   621.0   2260.0
+N5     ``pad_dac_data_8``   ``dac_data[8]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   701.0   2260.0
+N6     ``pad_dac_data_7``   ``dac_data[7]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   781.0   2260.0
+N7     ``pad_dac_data_6``   ``dac_data[6]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   861.0   2260.0
+N8     ``pad_dac_clk``      ``dac_clk``       ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   941.0   2260.0
+N9     ``pad_dac_data_5``   ``dac_data[5]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1021.0  2260.0
+N10    ``pad_dac_data_4``   ``dac_data[4]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1101.0  2260.0
+N11    ``pad_dac_data_3``   ``dac_data[3]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1181.0  2260.0
+N12    ``pad_dac_data_2``   ``dac_data[2]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1261.0  2260.0
+N13    ``pad_dac_data_1``   ``dac_data[1]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1341.0  2260.0
+N14    ``pad_dac_data_0``   ``dac_data[0]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1421.0  2260.0
+N15    ``pad_iovdd_n0``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   1511.0  2260.0
 N16    ``pad_vdd_n0``       VDD               ``sg13g2_IOPadVdd``         -      VDD     1895.0  2260.0
 N17    ``pad_vss_n0``       VSS               ``sg13g2_IOPadVss``         -      VSS     1995.0  2260.0
 E1     ``pad_iovss_e0``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   2260.0  371.0
@@ -126,8 +132,9 @@ IOVSS  0 V                                  pad ground
 Each converter bus has an IOVSS pad at one end of its group and an IOVDD pad
 at the other. The VDD and VSS pads of the north and east rows sit beside the
 notch, outside the converter groups. The core grid is designed for a static
-drop of at most 1.6% per rail at the full-tracking workload. The drop of the
-routed chip is not measured.
+drop of at most 1.6% per rail at the full-tracking workload. At that
+workload the sign-off command measured 62.54 mW at the typical corner and a
+drop of 0.49% on VDD and 0.54% on VSS on the layout of run 010.
 
 3 Interface timing
 ==================
@@ -157,11 +164,19 @@ and ``tck`` pads are not used, and their trees run from ``clk``.
 3.2 Board and tester timing
 ---------------------------
 
-Every output is timed into 5 pF, and every input with the transition of an
-``sg13g2_buf_4`` driver. The 5 pF load lies above the pads' Liberty limit of
-about 2.2 pF, within their delay tables. The pin timing, as the mode
-constraints state it, is listed below. Delays count from the named edge at the
-pins.
+Every output is timed into a board load of 5 pF, and every input with the
+transition of an ``sg13g2_buf_4`` driver. The requirements give no board load,
+so 5 pF is the plan's own assumption, and a board that loads an output more
+heavily lies outside the timed conditions. The load is above the output pads'
+Liberty capacitance limit, which is about 2.2 pF at the slow corner, but inside
+the load range of their delay tables, which reach at least 10 pF. The sign-off
+configuration therefore lists the outside pins of the DAC, ``ring_out`` and
+``tdo`` pads as macro pins, so its electrical check holds them to the range of
+the tables instead of the Liberty limit, and the pad delays are read from the
+tables without extrapolation.
+
+The pin timing, as the mode constraints state it, is listed below. Delays
+count from the named edge at the pins.
 
 ============================  ================  ======================  ========  ========
 Pins                          Modes             Reference edge          Max       Min
@@ -174,6 +189,8 @@ Pins                          Modes             Reference edge          Max     
 ``tdo``                       func, bist, tap   falling ``tck``         45 ns     0 ns
 Tester inputs                 shift, capture    rising ``clk``          16 ns     0 ns
 Tester outputs                shift, capture    rising ``clk``          16 ns     0 ns
+``tdi``, ``tms``              shift, capture    falling ``clk``         16 ns     0 ns
+``tdo``                       shift, capture    falling ``clk``         16 ns     0 ns
 ============================  ================  ======================  ========  ========
 
 An input delay is the time after the reference edge by which the board has the
@@ -182,10 +199,18 @@ the input may change. An output delay is the setup (max) or hold (min) that the
 receiving device needs at its capturing edge. The minimum of -3.0 ns on
 ``dac_data`` makes the chip hold the data for 3.0 ns after the edge that
 launches the next half (section 3.3). The tester inputs in test mode are
-``adc_data``, ``ring_in``, ``ring_load``, ``tdi``, ``tms`` and ``rst_n``, and
-the tester outputs are ``dac_clk``, ``dac_data``, ``ring_out`` and ``tdo``.
-``rst_n`` and ``trst_n`` are asynchronous outside test mode, and ``test_mode``
-is static.
+``adc_data``, ``ring_in``, ``ring_load`` and ``rst_n``, and the tester outputs
+are ``dac_data`` and ``ring_out``. The TAP flops keep their own edges on the
+test clock, so ``tdi``, ``tms`` and ``tdo`` count from the falling edge of
+``clk`` as they do from ``tck`` in a TAP session. In test mode ``dac_clk``
+forwards ``clk`` and has no budget of its own. ``rst_n`` and ``trst_n`` are
+asynchronous outside test mode, and ``test_mode`` is static.
+
+The sign-off timing of run 010 met every one of these budgets, in every mode
+at the slow, typical and fast corners with extracted parasitics. Its worst
+setup slack over all paths was +0.040 ns (``shift``, slow corner) and its
+worst hold slack +0.044 ns (``func``, fast corner). No run has recorded the slack of a single
+pin.
 
 3.3 Converters
 --------------
@@ -207,11 +232,10 @@ pins the constraints guarantee the following:
   edge. This 3.0 ns is the hold available to the DAC, and it is met by delay
   cells in the data paths.
 
-The sign-off run has not yet timed these guarantees on the final layout, so
-their slack is not measured. The board must keep the skew between ``dac_clk``
-and ``dac_data`` well below 3.0 ns. The pin-to-pin latency is five ``adc_clk``
-periods (546.875 ns) plus pad and clock-tree delays, and it does not change
-while the chip runs.
+Run 010 met both guarantees on the final layout (section 3.2). The board must
+keep the skew between ``dac_clk`` and ``dac_data`` well below 3.0 ns. The
+pin-to-pin latency is five ``adc_clk`` periods (546.875 ns) plus pad and
+clock-tree delays, and it does not change while the chip runs.
 
 3.4 Register ring
 -----------------
@@ -244,10 +268,13 @@ Pin            Edge                         Rule at the pins
 ``tdo`` is high impedance outside Shift-IR and Shift-DR. In a board chain whose
 next device samples on the rising edge of ``tck``, the chip's TCK-to-TDO delay
 plus the board delay must fit in half a ``tck`` period with the next device's
-setup. Timed with ``report_checks`` on the final database of the run at commit
-790947a, in the ``tap`` mode with the extracted parasitics and one corner per
-session, the TCK-to-TDO delay is at most 7.56 ns at the slow corner and at
-least 2.09 ns at the fast corner. These are the flow's figures, not sign-off's.
+setup. The functional timing models of the hand-off views of run 010 give
+the TCK-to-TDO delay from the falling edge of ``tck`` at the pin into a
+load of 5 pF. It is 6.55 ns at most at the slow corner, 3.98 ns at the
+typical corner and 2.45 ns at least at the fast corner, and 2.13 ns at the
+fast corner into 1 pF. These are the flow's figures from the models, not
+sign-off's. The sign-off timing of run 010 met the 45 ns budget of ``tdo``
+(section 3.2).
 
 In normal operation ``trst_n`` is held low, which keeps the TAP in reset and
 the ``tck`` tree on the ``tck`` pad. A pull-down on the board is enough for
@@ -283,13 +310,13 @@ does not disturb a running TAP session.
 
 The next revision adds on-die converters in the northeast corner and must
 reuse this core unchanged, so the core is notched there now. The notch is 30%
-of the core's width by 30% of its height. Its outline in the floorplan of the
-run at commit 790947a is given below, in die coordinates.
+of the core's width by 30% of its height. Its outline in the floorplan of
+run 010 is given below, in die coordinates.
 
 ==============  ===========  ===========
 Corner          X (um)       Y (um)
 ==============  ===========  ===========
-Lower left      1,563.36     1,561.14
+Lower left      1,561.92     1,561.14
 Upper right     1,999.68     1,999.62
 ==============  ===========  ===========
 
@@ -331,10 +358,11 @@ Pin                    ``func``     ``bist``         ``tap``          ``shift`` 
 In test mode the clock pads other than ``clk`` are not used and may stay
 idle. ``tms`` and ``tdi`` still feed the TAP flops, which then run from
 ``clk``, so a pattern sets ``tms``, ``tdi``, ``ring_in`` and ``ring_load``
-like any other input, and it may strobe ``tdo``, ``ring_out`` and
-``dac_clk``. In capture the read-data flops at the SRAM pins take the macros'
-held outputs, because every macro enable is gated off in test mode, so a
-pattern generator must treat those flops as unknown.
+like any other input, and it may strobe ``tdo`` and ``ring_out``. The TAP
+pins are driven and strobed against the falling edge of ``clk`` (section 3.2),
+and ``dac_clk`` follows ``clk``. In capture the read-data flops at the SRAM
+pins take the macros' held outputs, because every macro enable is gated off in
+test mode, so a pattern generator must treat those flops as unknown.
 
 ``trst_n`` is held low throughout test mode. While ``test_mode`` is 1 it has
 no effect, because ``rst_n`` then resets the TAP and the clock switch ignores
@@ -393,12 +421,14 @@ flops on before their reset values are unloaded.
 ---------------
 
 The chain tables below are generated text. ``scripts/scan_chains.tcl`` traced
-the chains of the final database of the run at commit 790947a, and
+the chains of the final database of run 010 at commit d98658a, and
 ``scripts/chain_table.tcl`` turned its description into these tables, which are
 pasted here unchanged. The full description, with every flop in chain order, is
 ``scan_chains.txt`` in the hand-off folder. The chains match those traced from
-the scan stage of the same run flop for flop. The scan shift simulation has not
-been run on the final netlist of that run.
+the scan stage of the same run flop for flop. On the final netlist of that run
+the scan simulation of ``make test-final`` shifted every chain with these cycle
+counts, and its capture matched that of the scanned netlist (production-test
+record, section 2.8).
 
 The chains and the clock trees that each one crosses, in order from the scan
 input, are listed below.
@@ -406,30 +436,30 @@ input, are listed below.
 =====  ===============  ===============  =====  ======  =========  =======  ================================
 Chain  Scan in          Scan out         Flops  Cycles  Head edge  Lockups  Trees in order
 =====  ===============  ===============  =====  ======  =========  =======  ================================
-0      ``adc_data[0]``  ``dac_data[0]``  493    492     falling    1        tck, clk
-1      ``adc_data[1]``  ``dac_data[1]``  493    493     rising     1        tck, clk
-2      ``adc_data[2]``  ``dac_data[2]``  492    492     rising     4        tck, clk, adc_clk, clk, ring_clk
-3      ``adc_data[3]``  ``dac_data[3]``  492    492     rising     1        ring_clk, clk
-4      ``adc_data[4]``  ``dac_data[4]``  492    491     falling    2        adc_clk, clk, ring_clk
-5      ``adc_data[5]``  ``dac_data[5]``  492    491     falling    1        adc_clk, clk
-6      ``adc_data[6]``  ``dac_data[6]``  492    492     rising     1        adc_clk, clk
-7      ``adc_data[7]``  ``dac_data[7]``  492    491     falling    1        adc_clk, clk
+0      ``adc_data[0]``  ``dac_data[0]``  498    497     falling    1        tck, clk
+1      ``adc_data[1]``  ``dac_data[1]``  498    498     rising     1        tck, clk
+2      ``adc_data[2]``  ``dac_data[2]``  498    498     rising     4        tck, clk, ring_clk, clk, adc_clk
+3      ``adc_data[3]``  ``dac_data[3]``  498    497     falling    2        adc_clk, clk, ring_clk
+4      ``adc_data[4]``  ``dac_data[4]``  498    497     falling    1        adc_clk, clk
+5      ``adc_data[5]``  ``dac_data[5]``  498    497     falling    1        adc_clk, clk
+6      ``adc_data[6]``  ``dac_data[6]``  497    496     falling    1        adc_clk, clk
+7      ``adc_data[7]``  ``dac_data[7]``  497    497     rising     0        clk
 =====  ===============  ===============  =====  ======  =========  =======  ================================
 
 The head and tail flops of each chain are listed below.
 
-=====  ===========================================================  ===========================================================
-Chain  Head flop (next to scan in)                                  Tail flop (next to scan out)
-=====  ===========================================================  ===========================================================
-0      ``u_core.u_jtag_tap.tdo$_DFF_NN0_``                          ``u_core.u_coeff_bank.taps[0].coef[21]$_DFF_PN0_``
-1      ``u_core.u_jtag_tap.u_result_sync.q[3]$_DFF_PN0_``           ``u_core.u_lane[0].u_filter_lane.product_iq[24]$_DFF_PN0_``
-2      ``u_core.u_jtag_tap.bist_start_toggle$_DFFE_PN0P_``          ``u_core.u_test_ctrl.u_ring_reset.second_stage$_DFF_PN0_``
-3      ``u_core.u_reg_ring.u_ring_shifter.frame[6]$_DFFE_PN0P_``    ``u_core.u_lane[0].u_filter_lane.product_qq[8]$_DFF_PN0_``
-4      ``u_core.u_conv_if.capture_q[5]$_DFF_NN0_``                  ``u_core.u_reg_ring.u_ring_shifter.frame[16]$_DFFE_PN0P_``
-5      ``u_core.u_conv_if.capture_q[1]$_DFF_NN0_``                  ``u_core.u_conv_if.power_step[0]$_DFF_PN0_``
-6      ``u_core.u_conv_if.u_input_fifo.write_gray[2]$_DFFE_PN0N_``  ``u_core.u_path_estimator.bank_sum[69]$_DFFE_PN0P_``
-7      ``u_core.u_conv_if.u_ddr_launch.fall_launch[0]$_DFF_NN0_``   ``u_core.u_path_estimator.bank_sum[70]$_DFFE_PN0P_``
-=====  ===========================================================  ===========================================================
+=====  ============================================================  ===========================================================
+Chain  Head flop (next to scan in)                                   Tail flop (next to scan out)
+=====  ============================================================  ===========================================================
+0      ``u_core.u_jtag_tap.tdo$_DFF_NN0_``                           ``u_core.u_coeff_bank.taps[5].coef[26]$_DFF_PN0_``
+1      ``u_core.u_jtag_tap.u_result_sync.first_stage[6]$_DFF_PN0_``  ``u_core.u_lane[0].u_filter_lane.product_qi[18]$_DFF_PN0_``
+2      ``u_core.u_jtag_tap.bist_start_toggle$_DFFE_PN0P_``           ``u_core.u_test_ctrl.u_adc_reset.second_stage$_DFF_PN0_``
+3      ``u_core.u_conv_if.capture_q[4]$_DFF_NN0_``                   ``u_core.u_reg_ring.u_ring_shifter.frame[24]$_DFFE_PN0N_``
+4      ``u_core.u_conv_if.capture_q[7]$_DFF_NN0_``                   ``u_core.u_path_estimator.mag_old[24]$_DFF_PN0_``
+5      ``u_core.u_conv_if.capture_q[11]$_DFF_NN0_``                  ``u_core.u_path_estimator.slot_phase[32]$_DFF_PN0_``
+6      ``u_core.u_conv_if.u_ddr_launch.fall_launch[8]$_DFF_NN0_``    ``u_core.u_path_estimator.bank_sum[60]$_DFFE_PN0P_``
+7      ``u_core.u_path_estimator.bank_sum[63]$_DFFE_PN0P_``          ``u_core.u_tap_selector.entry_rank[30]$_DFFE_PN1P_``
+=====  ============================================================  ===========================================================
 
 The lockup latches, the flops of the chain between which each one sits and
 the trees on either side are listed below.
@@ -440,15 +470,14 @@ Chain  Lockup latch         Between flops  Trees
 0      ``scan_lockup_0_0``  49 to 50       ``tck`` to ``clk``
 1      ``scan_lockup_1_0``  9 to 10        ``tck`` to ``clk``
 2      ``scan_lockup_2_0``  4 to 5         ``tck`` to ``clk``
-2      ``scan_lockup_2_1``  244 to 245     ``clk`` to ``adc_clk``
-2      ``scan_lockup_2_2``  246 to 247     ``adc_clk`` to ``clk``
-2      ``scan_lockup_2_3``  485 to 486     ``clk`` to ``ring_clk``
-3      ``scan_lockup_3_0``  27 to 28       ``ring_clk`` to ``clk``
-4      ``scan_lockup_4_0``  25 to 26       ``adc_clk`` to ``clk``
-4      ``scan_lockup_4_1``  485 to 486     ``clk`` to ``ring_clk``
-5      ``scan_lockup_5_0``  207 to 208     ``adc_clk`` to ``clk``
-6      ``scan_lockup_6_0``  25 to 26       ``adc_clk`` to ``clk``
-7      ``scan_lockup_7_0``  41 to 42       ``adc_clk`` to ``clk``
+2      ``scan_lockup_2_1``  242 to 243     ``clk`` to ``ring_clk``
+2      ``scan_lockup_2_2``  257 to 258     ``ring_clk`` to ``clk``
+2      ``scan_lockup_2_3``  495 to 496     ``clk`` to ``adc_clk``
+3      ``scan_lockup_3_0``  61 to 62       ``adc_clk`` to ``clk``
+3      ``scan_lockup_3_1``  472 to 473     ``clk`` to ``ring_clk``
+4      ``scan_lockup_4_0``  97 to 98       ``adc_clk`` to ``clk``
+5      ``scan_lockup_5_0``  99 to 100      ``adc_clk`` to ``clk``
+6      ``scan_lockup_6_0``  41 to 42       ``adc_clk`` to ``clk``
 =====  ===================  =============  =======================
 
 6.5 TAP
@@ -509,12 +538,41 @@ Bit    Name              Meaning
 
 While the BIST runs, ``dac_data`` is 0 and the ring works normally. After the
 run the datapath stays held until ``CTRL.dp_hold`` is cleared through the ring
-or ``rst_n`` is pulsed. The testbench runs this protocol on the RTL
-(``test=tap_bist``). The same session on the routed netlist is not run yet.
+or ``rst_n`` is pulsed. A macro with a fault reads its own fail bit with done,
+for example 0x05 for ``dl_copy[1]``.
 
-The functional SRAM inputs (address, data and enables from the datapath) are
-observed neither by scan nor by the BIST, so production test does not cover
-them. This stands as an open review finding.
+The testbench runs this session on the RTL (``test=tap_bist``).
+``make test-final`` runs it on the final netlist from the chip pins, with
+``tdi`` and ``tms`` changed 45 ns after the falling edge of ``tck``. A clean
+session checks IDCODE, BYPASS, every code without an instruction, both ways
+of resetting the TAP and a passing BIST_RESULT. Nine further sessions each
+hold bit 13 of one macro read port at 1, one session for every port of every
+macro, and each must read done with the fail bit of that macro alone. All ten
+sessions passed on the final netlists of runs 006 and 007 (production-test
+record, sections 2.6 and 2.7). The simulations have no delays, so they check
+the logic and the tester sequence but not the timing, which rests on the
+sign-off timing of section 3.2.
+
+The functional inputs of the SRAMs (address, data and enables from the
+datapath) are folded by XOR chains into 44 observation flops on ``clk``,
+which sit in the scan chains and capture in every cycle (Shrikebill-EC
+Specification, section 7.4). A scan pattern sees a stuck fault on such an
+input in one unloaded bit whenever it drives the input to the other value.
+``make check-macro-observe`` forces an address, a data and an enable fault on
+each macro port that uses these inputs, 18 faults in all, in a capture
+simulation of the scanned netlist. On run 010 every fault changed its own
+observation flop. The following remain
+outside both scan and BIST, and the first two stand as the open row
+``macro_functional_inputs`` of the pending list:
+
+* the 187 buffers on 155 paths between the observers' branch points and the
+  macro pins in run 010's scanned netlist, and any buffer or hold delay cell
+  that later stages place there,
+
+* the ``test_mode`` gates on the memory enables,
+
+* the inputs tied to a constant in functional use, and the functional side of
+  the port switch inside each macro.
 
 7 Hand-off views
 ================
@@ -523,11 +581,11 @@ them. This stands as an open review finding.
 ``build/shrikebill/handoff`` with a manifest. None of them is kept in the
 repository. The files are listed below.
 
-==============================  =================================================================
+==============================  ==========================================================================
 File                            Content
-==============================  =================================================================
-``shrikebill.gds``              layout with seal ring and metal, Activ and GatPoly fill
-``shrikebill.lef``              abstract of the chip, pins on the bond pads
+==============================  ==========================================================================
+``shrikebill.gds``              layout with the cells, pads, bond pads and SRAMs merged, seal ring and fill
+``shrikebill.lef``              abstract of the chip, pins on the bond pads, occupied layers blocked
 ``shrikebill_slow.lib``         timing model at slow_1p08V_125C
 ``shrikebill_typ.lib``          timing model at typ_1p20V_25C
 ``shrikebill_fast.lib``         timing model at fast_1p32V_m40C
@@ -536,11 +594,17 @@ File                            Content
 ``shrikebill_slow.spef``        parasitics, kit's nominal rules with capacitance 12% up
 ``shrikebill_typ.spef``         parasitics, kit's nominal rules
 ``shrikebill_fast.spef``        parasitics, kit's nominal rules with capacitance 12% down
-``shrikebill_MODE.sdc``         constraints of each mode (func, bist, tap, shift, capture)
-``pad_list.rst``                the pad tables of section 2
+``shrikebill_MODE.sdc``         flat constraints of each mode (func, bist, tap, shift, capture)
+``pad_list.rst``                the pad list of section 2.1 and the supply pads of section 2.2
 ``scan_chains.txt``             the chain description of section 6.4
-``manifest.json``               each file's kind, corner or mode, size and SHA-256, and the commit
-==============================  =================================================================
+``manifest.json``               the commit, and each file's kind, corner or mode, size and SHA-256
+==============================  ==========================================================================
+
+The fill covers Activ, GatPoly and Metal2 to Metal5, drawn in tiles by
+``flow/fill.py``, and then Metal1 to TopMetal2 by the kit's filler script.
+The timing models and the flat constraints are made with the kit's cell and
+pad Liberty. The kit gives the fast SRAM views at -55 C only, so the fast
+timing model combines cells and pads at -40 C with SRAMs at -55 C.
 
 Each timing model is written in a session that loads only its own corner,
 because a session with several corners gives every model the slow corner's
@@ -549,9 +613,17 @@ from its constraints without the board driver, which the model would
 otherwise add to every arc from an input. The mode constraints are written
 flat by ``write_sdc`` from a session that read the mode file on the final
 netlist, so the shared clock, I/O and switch files and the sign-off helpers
-that the mode files source are resolved, and every object is named. Both
-netlists leave out the filler cells, which hold no devices. The manifest marks
-the commit as dirty when the checkout had uncommitted changes.
+that the mode files source are resolved, and every object is named. A views
+session stops when its SPEF or constraints raise a reader warning against the
+final database, because such a view would name objects that the layout does
+not hold. Both netlists leave out the filler cells, which hold no devices.
+
+The manifest records the commit that the checkout holds when ``make handoff``
+runs, and marks it as dirty when the checkout has uncommitted changes. This is
+the commit of the layout only when no commit was made after the build. The
+views of run 010 were gathered at commit d98658a with a clean checkout, and
+were not read back by any tool. Their manifest is quoted in the run record of
+run 010.
 
 8 Left to chip integration
 ==========================

@@ -226,8 +226,8 @@ The TAP follows the IEEE 1149.1 state machine. The tester drives ``tdi`` and
 rising edge. ``tdo`` changes on the falling edge, as the standard requires, and
 the tester strobes it on the next falling edge. The 45 ns budgets count from
 these tester edges, which leaves about 52 ns for the chip's TCK-to-TDO delay.
-The integration notes give that delay once the sign-off timing run has
-measured it. ``tdo`` is driven only in
+The integration notes give that delay as the final layout's timing models
+state it. ``tdo`` is driven only in
 Shift-IR and Shift-DR and is high impedance otherwise.
 
 5.2 Instructions
