@@ -391,6 +391,36 @@ quoted below.
    no_force:dl_copy1_b  0000001  none        FAIL   386 s
    tap bist: FAIL in no_force:dl_copy1_b
 
+2.8 Final netlist of run 010
+----------------------------
+
+``make test-final`` ran as part of run 010's ``make signoff`` on its final
+netlist (commit d98658a, ``final/final.v`` SHA-256 ``700bc50a...5ddba76c``)
+and printed ``test-final passed``. The chains traced from the final
+database passed, the scan shift and capture simulation passed, the clean
+TAP and BIST session passed its 32 checks, and each of the nine fault
+sessions flagged its own macro, in 243 to 356 s each. The summary that the
+script printed at the end is quoted below.
+
+::
+
+   run                  result   flagged     check   time
+   none                 0000001  none        PASS   356 s
+   dl_copy0_a           0000011  dl_copy[0]  PASS   276 s
+   dl_copy0_b           0000011  dl_copy[0]  PASS   258 s
+   dl_copy1_a           0000101  dl_copy[1]  PASS   280 s
+   dl_copy1_b           0000101  dl_copy[1]  PASS   290 s
+   dl_copy2_a           0001001  dl_copy[2]  PASS   254 s
+   dl_copy2_b           0001001  dl_copy[2]  PASS   268 s
+   corr_even            0010001  corr_even   PASS   254 s
+   corr_odd             0100001  corr_odd    PASS   243 s
+   mag_store            1000001  mag_store   PASS   347 s
+   test-final passed
+
+The same ``make signoff`` ran ``make check-macro-observe`` on run 010's
+scanned netlist, where 18 of 18 forced faults changed their observation
+flop.
+
 3 Limits and what was not run
 =============================
 

@@ -12,8 +12,11 @@ Run 005 gives the sign-off command's figures on the extracted layout: the
 worst register setup in ``func`` at the slow corner, the worst hold of
 every mode and corner, and the count of DRC markers. Run 006 gives the
 sign-off groups that were run on it (no DRC), with the flow's extracted
-total negative slack. Run 007 gives the sign-off command's figures of the
-whole run, SIGNOFF OPEN.
+total negative slack. Runs 007, 008 and 010 give the sign-off command's
+figures of the whole run: the worst register setup in ``func`` at the slow
+corner, the worst hold of every mode and corner and the DRC count, with
+the flow's final standard-cell area. Run 009 was stopped at the clock-tree
+stage.
 
 =====  ========  =================  =========  ==========  =========  =========  ========  ===========  ===================================
 Run    Commit    Stage reached      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC       Area (um2)   Record
@@ -25,4 +28,7 @@ Run    Commit    Stage reached      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  
 005    2c47182   sign-off           -0.392     -5.013      -2.457     0          13        637,457      ``005_first_signoff.rst``
 006    9eb59fa   sign-off groups    -0.490     -8.212      -0.051     0          not run   637,872      ``006_mode_repair.rst``
 007    7a1fe86   sign-off           +0.239     0.000       +0.034     0          0         636,987      ``007_closure.rst``
+008    d6061d1   sign-off           +0.388     0.000       +0.073     0          0         640,683      ``008_release_attempt.rst``
+009    6105c88   clock trees        n/a        n/a         n/a        n/a        n/a       n/a          ``008_release_attempt.rst``
+010    d98658a   sign-off           +0.388     0.000       +0.044     0          0         640,681      ``010_release.rst``
 =====  ========  =================  =========  ==========  =========  =========  ========  ===========  ===================================
