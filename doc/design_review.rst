@@ -14,7 +14,8 @@ specification was written. The change from 24 to 12 active taps after the
 trial synthesis was reviewed in the same way, which gave TR-1 to TR-6. TR-7
 came from the timing of the first clock tree. CR-1 to CR-6 came from
 reading the first whole sign-off run and the testbench after RTL freeze, and
-CR-7 to CR-12 from reading run 006, and CR-13 to CR-15 from reading run 007.
+CR-7 to CR-12 from reading run 006, CR-13 to CR-15 from reading run 007,
+and CR-16 and CR-17 from run 008.
 CR-4 closes TR-4. Each fix below is built into the design,
 and the last column names the testbench run or sign-off check that covers
 it.
@@ -415,7 +416,7 @@ The findings are listed below.
      - ``test_entry`` on run 007's final netlist from three seeds and all
        ones, and on its synthesized netlist and the RTL (no chains); a
        copy of the final netlist with one chain's last scan input tied low
-       fails it. Sign-off ``gatesim`` in run 008
+       fails it. Sign-off ``gatesim``, 24 of 24 in runs 008 and 010
    * - CR-14
      - Run 007's mutation check left seven survivors, and three of them
        showed gaps in the bench. No run sent a BIST_START whose Update-DR
@@ -453,7 +454,30 @@ The findings are listed below.
        mode after repair, with +0.198 ns setup in func (run 007: +0.117),
        +0.054 ns in shift and capture (+0.174) and +0.052 ns hold (+0.056),
        and no overflow.
-     - the trial build through global routing; sign-off ``slack`` in run 008
+     - the trial build through global routing; sign-off ``slack`` in run 010
+   * - CR-16
+     - Run 008's ECO was triggered by five pins over their slew limit
+       alone, but it also repaired setup and hold against its own margins.
+       Hold repair put a delay cell after the ``adc_data[6]`` pad, on the
+       trunk that also feeds the scan input of ``fall_launch[8]``, and the
+       extracted shift setup went from +0.049 to -0.089 ns (sign-off
+       -0.059 ns).
+     - high
+     - The ECO repairs setup or hold only where a scene is under its
+       0.02 ns trigger after the design repair, and the hold repair keeps
+       the 0.05 ns setup margin of the setup repair.
+     - the ECO on run 008's routed database (shift +0.010 ns, hold
+       +0.012 ns once extracted); sign-off ``slack`` in run 010
+   * - CR-17
+     - With the kit's Liberty the tree script hung ``scan_lockup_2_1`` on a
+       level-4 net of the ``clk`` tree whose driver lies 572 um away. Its
+       enable read 176 ps at the typical corner against 150 ps, and 258 ps
+       at the slow corner.
+     - medium
+     - The ECO gives each lockup-latch enable over 0.2 ns at the slow corner
+       a buffer of its own beside its driver. On run 008's routed database
+       it buffered three enables, and none stayed over 0.2 ns.
+     - sign-off ``clocks`` in run 010
 
 2 Requirements
 ==============
