@@ -1,6 +1,6 @@
-================================================
+==================================================
 Run 008: first release attempt, ECO and latch slew
-================================================
+==================================================
 
 1 Changes since run 007
 =======================
