@@ -23,7 +23,7 @@ ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
            OPENROAD_EXE=$$(command -v openroad) YOSYS_EXE=$$(command -v yosys)
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all acceptance synth floorplan pads macros pdn place scan check-scan check-macro-observe check-floorplan reset-xcheck \
+.PHONY: all acceptance decap-figures synth floorplan pads macros pdn place scan check-scan check-macro-observe check-floorplan reset-xcheck \
         cts global-route route eco final gds views handoff check-skew check-hold-buffers check-scan-final \
         check-top-layer reset-xcheck-final test-final signoff clean
 
@@ -104,6 +104,11 @@ check-macro-observe: scan
 reset-xcheck: synth
 	scripts/reset_xcheck.sh rtl $(BUILD_DIR)/reset_xcheck/rtl
 	scripts/reset_xcheck.sh $(SYNTH_NETLIST) $(BUILD_DIR)/reset_xcheck/synth
+
+# Capacitance and leakage of the kit's decap cells, from its cell netlists,
+# models and Liberty
+decap-figures:
+	scripts/decap_figures.sh $(BUILD_DIR)/decap_figures
 
 # Echo cancellation of the reference model against the specification over
 # stimulus seeds 1 to 32 (about 7 minutes on 3 processes)
@@ -200,6 +205,7 @@ handoff: gds views
 	cp $(foreach corner,slow typ fast,$(VIEWS_DIR)/shrikebill_$(corner).lib $(VIEWS_DIR)/shrikebill_$(corner).spef) $(HANDOFF_DIR)
 	cp $(foreach mode,$(MODES),$(VIEWS_DIR)/shrikebill_$(mode).sdc) $(HANDOFF_DIR)
 	ODB=$(FINAL_DIR)/final.odb TABLE=$(HANDOFF_DIR)/pad_list.rst $(OPENROAD) scripts/pad_table.tcl
+	ODB=$(FINAL_DIR)/final.odb TABLE=$(HANDOFF_DIR)/spare_list.rst $(OPENROAD) scripts/spare_table.tcl
 	ODB=$(FINAL_DIR)/final.odb DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt $(OPENROAD) scripts/scan_chains.tcl
 	tclsh scripts/manifest.tcl $(HANDOFF_DIR)
 

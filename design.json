@@ -8,6 +8,7 @@
     "rtl/late_mux.sv",
     "rtl/clock_switch.sv",
     "rtl/scan_tie.sv",
+    "rtl/revision_ties.sv",
     "rtl/pad_in.sv",
     "rtl/pad_out.sv",
     "rtl/pad_tristate.sv",

@@ -168,6 +168,105 @@ proc write_stage {name} {
     write_db $build_dir/$name.odb
 }
 
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Decap cells take every gap wide enough for one, and the narrow plain fill
+# cells the remainder. This runs only ahead of detailed routing, so that the
+# router sees the decap cells' Metal1.
+proc place_fill {} {
+    filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+}
+
+# Decap cells and their places, kept while the fill is out for an edit
+proc saved_decaps {} {
+    set decaps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_decap_* $master]} continue
+        lappend decaps [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $decaps
+}
+
+# After routing, a decap cell goes back only to its own place and only where
+# that is still free, since one in a new place could meet a Metal1 wire.
+# Plain fill takes every other free site. The placer's own fill would ignore
+# the decap cells put back, so these rows are filled here. Returns the number
+# of decap cells put back.
+proc restore_fill {decaps} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isCore] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site} {
+            dict set taken [$box yMin],$x 1
+        }
+    }
+
+    set restored 0
+    foreach record $decaps {
+        lassign $record name master x y orient
+        set master [$db findMaster $master]
+        set sites {}
+        for {set site_x $x} {$site_x < $x + [$master getWidth]} {incr site_x $site} {
+            lappend sites $y,$site_x
+        }
+        set free 1
+        foreach key $sites {
+            if {[dict exists $taken $key]} { set free 0; break }
+        }
+        if {!$free} continue
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        foreach key $sites { dict set taken $key 1 }
+        incr restored
+    }
+
+    # Widest plain fill first in each run of free sites
+    set fills {}
+    foreach name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
+        set master [$db findMaster $name]
+        lappend fills $master [expr {[$master getWidth] / $site}]
+    }
+    set count 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        set x [$box xMin]
+        while {$x < [$box xMax]} {
+            if {[dict exists $taken $y,$x]} {
+                incr x $site
+                continue
+            }
+            set run 0
+            while {$x + $run * $site < [$box xMax] && ![dict exists $taken $y,[expr {$x + $run * $site}]]} {
+                incr run
+            }
+            foreach {master width} $fills {
+                while {$run >= $width} {
+                    set inst [odb::dbInst_create $block $master FILLER_restored_$count]
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $x $y
+                    $inst setPlacementStatus PLACED
+                    incr count
+                    incr x [expr {$width * $site}]
+                    incr run -$width
+                }
+            }
+        }
+    }
+    return $restored
+}
+
 # Worst and total slack of each scene, one line each
 proc report_scenes {file title} {
     global flow_modes

@@ -174,7 +174,7 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set decaps [saved_decaps]
 remove_fillers
 
 set original_cells [dict create]
@@ -342,7 +342,7 @@ dict for {name net} $touched {
 global_route -end_incremental -allow_congestion
 elapsed "global route"
 
-filler_placement $fill_masters
+set decaps_restored [restore_fill $decaps]
 global_connect
 check_placement -verbose
 
@@ -353,9 +353,10 @@ elapsed "detailed route"
 
 # Antenna repair as in the route stage, with the fill out for the diodes
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/eco_antennas.txt]} {incr round} {
+    set kept [saved_decaps]
     remove_fillers
     repair_antennas sg13g2_antennanp -ratio_margin 10
-    filler_placement $fill_masters
+    restore_fill $kept
     global_connect
     detailed_route {*}$route_arguments
 }
@@ -376,6 +377,8 @@ puts $report [format "  %-32s %10d" "cells resized" $resized]
 puts $report [format "  %-32s %10d" "cells removed" $removed]
 puts $report [format "  %-32s %10d" "delay cells at hold endpoints" $delay_cells]
 puts $report [format "  %-32s %10d" "nets routed again" [dict size $touched]]
+puts $report [format "  %-32s %10d" "decap cells put back" $decaps_restored]
+puts $report [format "  %-32s %10d" "decap cells left out" [expr {[llength $decaps] - $decaps_restored}]]
 puts $report [format "  %-32s %10d" "router violations" $violations]
 puts $report [format "  %-32s %10d" "antenna violations" $antennas]
 close $report

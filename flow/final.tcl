@@ -27,7 +27,7 @@ write_db $final_dir/final.odb
 write_def $final_dir/final.def
 
 # Netlist for the scan shift simulation, without fill
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $final_dir/final.v
+write_verilog -remove_cells [concat $fill_masters {sg13g2_decap_4 sg13g2_decap_8}] $final_dir/final.v
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -82,6 +82,21 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 puts $report [format "%-34s %10.0f um2" "standard cell area" $cell_area]
+
+set physical {}
+foreach key {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1 spare} {
+    dict set physical $key {0 0.0}
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set key [expr {[string match spare_* [$inst getName]] ? "spare" : [$master getName]}]
+    if {![dict exists $physical $key]} continue
+    lassign [dict get $physical $key] count area
+    dict set physical $key [list [incr count] [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]]
+}
+dict for {key values} $physical {
+    puts $report [format "%-34s %10d %10.0f um2" "$key cells" {*}$values]
+}
 close $report
 puts [exec cat $reports/final.txt]
 

@@ -24,8 +24,7 @@ file delete $reports/route_drc.rpt $reports/route_antennas.txt
 # Fill
 # ----------------------------------------------------------------------------
 
-# Plain fill only, since the kit's decap cells break M1.b
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+place_fill
 global_connect
 check_placement -verbose
 
@@ -44,9 +43,10 @@ elapsed "detailed route"
 # Antenna repair reroutes the nets it touches. Its diodes need free sites,
 # so the fill comes out for the repair and goes back before the router runs.
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/route_antennas.txt]} {incr round} {
+    set decaps [saved_decaps]
     remove_fillers
     repair_antennas sg13g2_antennanp -ratio_margin 10
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    restore_fill $decaps
     global_connect
     detailed_route {*}$route_arguments
 }

@@ -128,7 +128,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} continue
-    if {[string match $switch_pattern $name]} continue
+    if {[string match $switch_pattern $name] || [string match spare_* $name]} continue
     if {![string match sg13g2_sdfrbp* $master]} {
         error "scan: register $name ($master) was not made a scan flop"
     }

@@ -77,8 +77,8 @@ write_timing_model -library_name shrikebill_$corner -cell_name shrikebill $views
 if {$corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/shrikebill.lef
 
-    # Fillers hold no devices, so neither netlist lists them
+    # Decap cells hold devices, so the power netlist keeps them
     set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-    write_verilog -remove_cells $fillers $views_dir/shrikebill.v
+    write_verilog -remove_cells [concat $fillers {sg13g2_decap_4 sg13g2_decap_8}] $views_dir/shrikebill.v
     write_verilog -include_pwr_gnd -remove_cells $fillers $views_dir/shrikebill_pg.v
 }

@@ -30,7 +30,7 @@ module jtag_tap #(
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;
   localparam logic [3:0]  IR_BIST_START  = 4'b0100;
   localparam logic [3:0]  IR_BIST_RESULT = 4'b0101;
-  localparam logic [31:0] IDCODE         = 32'h1EC0_0001;
+  localparam logic [27:0] IDCODE_PART    = 28'hEC0_0001;
 
   localparam int RESULT_BITS = NUM_MACROS + 1;
   localparam int DR_BITS     = (RESULT_BITS > 32) ? RESULT_BITS : 32;
@@ -166,6 +166,13 @@ module jtag_tap #(
   // Data registers
   // --------------------------------------------------------------------------
 
+  // IDCODE version field
+  logic [3:0] version;
+
+  revision_ties u_revision (
+    .version (version)
+  );
+
   // One shift register serves every instruction. TDI enters at the top bit of
   // the selected register, so BYPASS and BIST_START use bit 0 alone.
   logic [DR_BITS-1:0]         dr_shift;
@@ -177,7 +184,7 @@ module jtag_tap #(
     dr_top     = '0;
     case (ir)
       IR_IDCODE: begin
-        dr_capture[31:0] = IDCODE;
+        dr_capture[31:0] = {version, IDCODE_PART};
         dr_top           = 5'd31;
       end
       IR_BIST_RESULT: begin

@@ -202,6 +202,142 @@ result macro_spacing [expr {$closest ne "" && $gap >= $macro_gap}] \
     [format "%.1f um between %s and %s" $gap $name $other]
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters for metal-only changes: whole, fixed, inside the L, tied low and
+# unloaded, at 0.5 to 2 % of the cell area, and no point of a row further
+# than 1.5 grid pitches of 200 um from one
+set spare_roles {inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 aoi21 mux2 buf flop tie_high tie_low0 tie_low1 tie_low2}
+set spare_reach 300.0
+
+set clusters {}
+set spare_area 0.0
+foreach inst $cells {
+    if {![regexp {^(spare_\d+)_(.+)$} [$inst getName] -> cluster role]} continue
+    dict lappend clusters $cluster $role $inst
+    set spare_area [expr {$spare_area + [area [box $inst]]}]
+}
+
+set broken {}
+set centres {}
+dict for {cluster members} $clusters {
+    set roles [lsort [dict keys $members]]
+    if {$roles ne [lsort $spare_roles]} { lappend broken "$cluster holds [llength $roles] roles" }
+    set x0 ""
+    foreach {role inst} $members {
+        lassign [box $inst] ix0 iy0 ix1 iy1
+        if {[$inst getPlacementStatus] ne "FIRM"} { lappend broken "[$inst getName] not fixed" }
+        if {![covers $core [box $inst]] || [overlap [box $inst] $notch] > 0} { lappend broken "[$inst getName] outside the L" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            if {[$iterm isInputSignal]} {
+                set driver ""
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
+                    }
+                }
+                if {![string match ${cluster}_tie_low* $driver]} { lappend broken "[$inst getName]/[[$iterm getMTerm] getName] not tied low in its cluster" }
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+                set loads [expr {[llength [$net getITerms]] - 1}]
+                if {[string match tie_low* $role]} {
+                    if {$loads > 8} { lappend broken "[$inst getName] ties $loads inputs" }
+                } elseif {$loads > 0} {
+                    lappend broken "[$inst getName] drives $loads loads"
+                }
+            }
+        }
+        if {$x0 eq "" || $ix0 < $x0} { set x0 $ix0 }
+        set y0 $iy0
+    }
+    lappend centres [list $x0 $y0]
+}
+result spare_clusters [expr {[dict size $clusters] > 0 && [llength $broken] == 0}] \
+    "[dict size $clusters] clusters[expr {[llength $broken] ? ", [join [lrange $broken 0 4] {; }]" : ""}]"
+result spare_share [expr {$spare_area >= 0.005 * $cell_area && $spare_area <= 0.02 * $cell_area}] \
+    [format "%.0f um2, %.2f %% of the cell area" $spare_area [expr {100.0 * $spare_area / $cell_area}]]
+
+set row_spans {}
+foreach row [$block getRows] {
+    lassign [box $row] x0 y0 x1 y1
+    set row_height [expr {$y1 - $y0}]
+    dict lappend row_spans [expr {int(round(($y0 - $core_y0) / $row_height))}] $x0 $x1
+}
+set farthest 0.0
+set farthest_point ""
+for {set y [expr {$core_y0 + 10.0}]} {$y < $core_y1} {set y [expr {$y + 20.0}]} {
+    for {set x [expr {$core_x0 + 10.0}]} {$x < $core_x1} {set x [expr {$x + 20.0}]} {
+        if {$x >= $notch_x0 && $y >= $notch_y0} continue
+        set in_row 0
+        set index [expr {int(floor(($y - $core_y0) / $row_height))}]
+        if {[dict exists $row_spans $index]} {
+            foreach {x0 x1} [dict get $row_spans $index] {
+                if {$x >= $x0 && $x <= $x1} { set in_row 1 }
+            }
+        }
+        if {!$in_row} continue
+        set nearest ""
+        foreach centre $centres {
+            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest ne "" && $nearest > $farthest} {
+            set farthest $nearest
+            set farthest_point [format "(%.0f, %.0f)" $x $y]
+        }
+    }
+}
+result spare_reach [expr {[llength $centres] > 0 && $farthest <= $spare_reach}] \
+    [format "%.0f um from %s to the nearest cluster, limit %.0f um" $farthest $farthest_point $spare_reach]
+
+# ----------------------------------------------------------------------------
+# Revision ties
+# ----------------------------------------------------------------------------
+
+# Each version bit: one tie cell drives the TAP, its twin of the other value
+# stands in the same row within 5 um, and the pair lies within 50 um of the
+# load
+for {set bit 0} {$bit < 4} {incr bit} {
+    set pair {}
+    foreach value {high low} {
+        set inst [$block findInst u_core.u_jtag_tap.u_revision.u_bit${bit}_$value]
+        if {$inst ne "NULL"} { lappend pair $inst }
+    }
+    if {[llength $pair] != 2} {
+        result revision_bit$bit 0 "[llength $pair] tie cells found"
+        continue
+    }
+    set used {}
+    set load ""
+    foreach inst $pair {
+        set net [[$inst getFirstOutput] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend used $inst
+                set load [$iterm getInst]
+                break
+            }
+        }
+    }
+    if {[llength $used] != 1} {
+        result revision_bit$bit 0 "[llength $used] of the two tie cells drive the TAP"
+        continue
+    }
+    lassign [box [lindex $pair 0]] ax0 ay0 ax1 ay1
+    lassign [box [lindex $pair 1]] bx0 by0 bx1 by1
+    set gap [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    lassign [box $used] ux0 uy0
+    lassign [box $load] lx0 ly0
+    set reach [expr {abs($ux0 - $lx0) + abs($uy0 - $ly0)}]
+    result revision_bit$bit [expr {$ay0 == $by0 && $gap <= 5.0 && $reach <= 50.0}] \
+        [format "%s drives, twin %.1f um away %s, %.1f um from its load" \
+            [[$used getMaster] getName] $gap [expr {$ay0 == $by0 ? "in the same row" : "in another row"}] $reach]
+}
+
+# ----------------------------------------------------------------------------
 # Pads
 # ----------------------------------------------------------------------------
 

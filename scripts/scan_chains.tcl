@@ -134,6 +134,7 @@ proc location {inst} {
 
 set scan_enable ""
 set registers {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [master_of $inst]
     if {$master eq "sg13g2_slgcp_1"} {
@@ -143,6 +144,12 @@ foreach inst [$block getInsts] {
     }
     if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} continue
     if {[string match {u_core.u_test_ctrl.u_*_switch.u_*} [$inst getName]]} continue
+
+    # Spare flops wait for a metal-only change with their inputs tied low
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops [$inst getName]
+        continue
+    }
     dict set registers [$inst getName] 0
 }
 if {$scan_enable eq ""} {
@@ -356,6 +363,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [head_edge $entries] $latches $wire $longest [join $tree_list " "]]
 }
 puts "scan cells [dict size $registers], lockup latches $total_latches, description $description"
+puts "spare flops outside the chains, tied for metal-only changes: [llength $spare_flops]"
 
 foreach message [lrange $failures 0 19] {
     puts "FAIL  $message"
