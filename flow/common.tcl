@@ -5,9 +5,9 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-# Liberty of cells and pads comes from the kit, the revision that sign-off
-# reads; the ORFS platform carries an older one (CR-15)
-set cell_lib_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# Cell Liberty from the ORFS platform and pad Liberty from the kit, the
+# copies that sign-off times with (CR-24)
+set cell_lib_dir  $platform_dir/lib
 set pad_lib_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 set build_dir    $::env(BUILD_DIR)
 set sdc_file     $::env(SDC_FILE)

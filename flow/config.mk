@@ -15,8 +15,8 @@ export VERILOG_FILES     ?= $(shell python3 -c "import json; print(' '.join(json
 export SDC_FILE           = flow/sdc/flow.sdc
 
 # ----------------------------------------------------------------------------
-# Libraries at the slow corner: cells and pads from the kit, the revision that
-# sign-off reads, not the ORFS platform's older copy (CR-15)
+# Libraries at the slow corner: cells from the ORFS platform and pads from the
+# kit, the copies that sign-off times with (CR-24)
 # ----------------------------------------------------------------------------
 
 SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -30,7 +30,7 @@ export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).le
                          $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib) \
                          $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-export LIB_FILES       = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export LIB_FILES       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                          $(ADDITIONAL_LIBS)
 
 # ----------------------------------------------------------------------------

@@ -19,7 +19,7 @@ set sram_masters {
     RM_IHPSG13_1P_512x32_c2_bm_bist
 }
 
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_typ_1p20V_25C.lib

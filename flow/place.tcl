@@ -85,7 +85,7 @@ proc spare_place {x y width reach site} {
         set start [expr {max($start, [microns [$box xMin]])}]
         set start [expr {min($start, [microns [$box xMax]] - $width)}]
         set start [expr {[microns [$box xMin]] + ceil(($start - [microns [$box xMin]]) / $site - 1e-6) * $site}]
-        if {$start + $width > [microns [$box xMax]] + 1e-6} continue
+        if {$start < [microns [$box xMin]] || $start + $width > [microns [$box xMax]] + 1e-6} continue
         set shift [expr {abs($start + $width / 2 - $x) + abs($row_y - $y)}]
         if {abs($start + $width / 2 - $x) > $reach} continue
         if {![llength $best] || $shift < [lindex $best 2]} { set best [list $row $start $shift] }

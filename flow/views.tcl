@@ -27,7 +27,7 @@ set corner_names {
 }
 lassign [dict get $corner_names $corner] cell_corner pad_corner sram_corner
 
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$pad_corner.lib
 foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_$sram_corner.lib
