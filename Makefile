@@ -25,7 +25,7 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: all acceptance decap-figures synth floorplan pads macros pdn place scan check-scan check-macro-observe check-floorplan reset-xcheck \
         cts global-route route eco final gds views handoff check-skew check-hold-buffers check-scan-final \
-        check-top-layer reset-xcheck-final test-final signoff clean
+        check-top-layer reset-xcheck-final test-final bench-random bench-random-fault signoff clean
 
 all: place
 
@@ -109,6 +109,34 @@ reset-xcheck: synth
 # models and Liberty
 decap-figures:
 	scripts/decap_figures.sh $(BUILD_DIR)/decap_figures
+
+# The testbench from random initial states on the short runs, with
+# assertions on. The three selection runs take ten times as long and are left
+# to the sign-off bench.
+RANDOM_TESTS := workload back_to_back reset reset_min ring tap_bist monitor test_entry datapath_reset
+RANDOM_SEEDS := 1 2 3 4 5
+
+bench-random:
+	tclsh scripts/bench_random.tcl -jobs $(THREADS) $(BUILD_DIR)/bench_random "$(RANDOM_TESTS)" "$(RANDOM_SEEDS)"
+
+# A copy of the sources with a read and a write on one correlator bank in the
+# same cycle, which the runs must fail on with this assertion
+FAULT_DIR   := $(BUILD_DIR)/bench_random_fault
+FAULT_PATCH := tests/faults/corr_bank_collision.patch
+FAULT_SAYS  := Assertion failed in shrikebill_tb.dut.u_core.u_path_estimator.corr_even_one_access
+
+bench-random-fault:
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)/source
+	cp -r design.json rtl tb tests scripts $(FAULT_DIR)/source
+	patch -p1 -d $(FAULT_DIR)/source < $(FAULT_PATCH)
+	@cd $(FAULT_DIR)/source; \
+	if tclsh scripts/bench_random.tcl -jobs $(THREADS) ../work workload 3 > ../bench_random.log 2>&1; then \
+	    cat ../bench_random.log; echo "bench-random-fault: FAIL, the runs passed with $(FAULT_PATCH)"; exit 1; \
+	fi; \
+	cat ../bench_random.log; \
+	grep -q "$(FAULT_SAYS)" ../bench_random.log || { echo "bench-random-fault: FAIL, no report of the assertion"; exit 1; }; \
+	echo "bench-random-fault: PASS, $(FAULT_PATCH) is reported"
 
 # Echo cancellation of the reference model against the specification over
 # stimulus seeds 1 to 32 (about 7 minutes on 3 processes)

@@ -488,14 +488,15 @@ register that captures 0001. Test-Logic-Reset selects IDCODE. There is no
 boundary-scan register, so EXTEST and SAMPLE are not supported. The
 instructions are listed below.
 
-=============  ======  =========  ==========================================
+=============  ======  =========  ======================================================
 Instruction    Code    DR bits    Use
-=============  ======  =========  ==========================================
-IDCODE         0001    32         reads 0x1EC00001, selected after reset
+=============  ======  =========  ======================================================
+IDCODE         0001    32         reads 0x2EC00001 (0x1EC00001 in release 1.0), selected
+                                  after reset
 BIST_START     0100    1          Update-DR starts the memory BIST
 BIST_RESULT    0101    7          done and one fail bit per macro
 BYPASS         1111    1          also selected by every other code
-=============  ======  =========  ==========================================
+=============  ======  =========  ======================================================
 
 Instruction and data bits are shifted LSB first. From Run-Test/Idle an
 instruction load takes 10 ``tck`` cycles and a scan of an n-bit data register

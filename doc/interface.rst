@@ -239,7 +239,7 @@ selects IDCODE. The instructions are listed below.
 =============  ======  ==========  =======================================================
 Instruction    Code    DR length   Function
 =============  ======  ==========  =======================================================
-IDCODE         0001    32          captures 0x1EC00001
+IDCODE         0001    32          captures 0x2EC00001
 BIST_START     0100    1           Update-DR starts the memory BIST, captures 0
 BIST_RESULT    0101    7           captures done and the fail bits
 BYPASS         1111    1           captures 0, also selected by every other code
@@ -249,6 +249,25 @@ There is no boundary-scan register, so EXTEST and SAMPLE are not supported.
 Each pass through Update-DR with BIST_START in the instruction register starts
 the BIST, whatever bit was shifted, unless the BIST is already running. The
 BIST_RESULT length is ``NUM_MACROS`` + 1, which is 7 for 12 taps.
+
+The IDCODE fields are listed below.
+
+=====  ============  ======  ==================================
+Bits   Field         Value   Note
+=====  ============  ======  ==================================
+31:28  version       2       release 1.1 (release 1.0 reads 1)
+27:12  part number   0xEC00
+11:1   manufacturer  0x000
+0      marker        1       fixed by IEEE 1149.1
+=====  ============  ======  ==================================
+
+Each version bit is set by one tie cell in a wrapper placed next to the TAP,
+and a tie cell of the other value is placed beside it with its output
+unconnected. Both kinds of tie cell are drawn in the base layers, Cont and
+Metal1 alone, and their output pins are on Metal1. A later revision therefore
+changes a bit by moving its net to the pin of the other cell. That change is
+made in Metal1, and in Via1 and Metal2 where the route reaches the pin from
+above, and leaves Cont and every layer below it as they are.
 
 5.3 BIST_RESULT
 ---------------

@@ -88,7 +88,20 @@ module clock_switch (
 
   assign clk_out = (clk_func & func_enable) | (clk_test & test_enable);
 
-  enables_exclusive: assert property (@(posedge clk_test) disable iff (!rst_n)
+`ifndef SYNTHESIS
+
+  // Flops start random, so the checks wait until the reset has reached them
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk_test) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  enables_exclusive: assert property (@(posedge clk_test) disable iff (!rst_n || !reset_seen)
     !(func_enable && test_enable));
+
+`endif
 
 endmodule

@@ -130,11 +130,24 @@ module coeff_bank #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  move_with_slot: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+
+  // Flops start random, so the checks wait until the reset has reached them
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  move_with_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !move_valid || slot_start);
 
   // A write and a move may meet on one tap only for the cancelled update
-  write_move_same_tap: assert property (@(posedge clk) disable iff (!rst_n)
+  write_move_same_tap: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(coef_write && move_valid && coef_write_tap == move_tap) || coef_write_slot == slot_count - 9'd1);
+
+`endif
 
 endmodule

@@ -129,9 +129,22 @@ module delay_line #(
 
     assign rd_data[copy] = read_data;
 
+`ifndef SYNTHESIS
+
+    // Flops start random, so the check waits until the reset has reached them
+    bit reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     // Two-port rule: no read at the address written in the same cycle
-    read_write_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    read_write_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(rd_en[copy] && write_en && rd_addr[copy] == write_addr));
+
+`endif
 
   end
 

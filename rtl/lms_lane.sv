@@ -321,9 +321,22 @@ module lms_lane #(
   // Assertions
   // --------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+
+  // Flops start random, so the checks wait until the reset has reached them
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A write left over from the previous slot must land by the end of cycle j
   // of the new slot, before a lane reads tap j in cycle j+1.
-  write_before_lane_read: assert property (@(posedge clk) disable iff (!rst_n)
+  write_before_lane_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(step_valid && write_slot != slot_count) || 6'(slot_start ? 4'd0 : slot_cycle) <= write_tap % 6'd12);
+
+`endif
 
 endmodule

@@ -418,7 +418,20 @@ module mbist #(
 
   assign any_men = bist_a_men | bist_b_men | bank_bist_men | mag_bist_men;
 
-  bist_en_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+
+  // Flops start random, so the checks wait until the reset has reached them
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  bist_en_quiet: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (bist_en == $past(bist_en)) || (!any_men && !$past(any_men)));
+
+`endif
 
 endmodule

@@ -780,31 +780,44 @@ module path_estimator (
   // Assertions
   // --------------------------------------------------------------------------
 
-  corr_even_one_access: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+
+  // Flops start random, so the checks wait until the reset has reached them
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  corr_even_one_access: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(bank_clear && bank_read_request[0]) && !(bank_clear && bank_write_request[0])
     && !(bank_read_request[0] && bank_write_request[0]));
 
-  corr_odd_one_access: assert property (@(posedge clk) disable iff (!rst_n)
+  corr_odd_one_access: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(bank_clear && bank_read_request[1]) && !(bank_clear && bank_write_request[1])
     && !(bank_read_request[1] && bank_write_request[1]));
 
-  mag_store_one_access: assert property (@(posedge clk) disable iff (!rst_n)
+  mag_store_one_access: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(mag_clear && mag_read_request) && !(mag_clear && mag_write_request)
     && !(mag_read_request && mag_write_request));
 
-  dump_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+  dump_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(dump_valid && $past(dump_valid)));
 
   // A dump belongs to one of the three slots started last, and never comes
   // in cycle 36 of its slot or in the eleven cycles after it.
-  dump_recent_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  dump_recent_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !dump_valid || (slot_count - dump_slot) < 9'd3);
 
   /* verilator lint_off TICKCOUNT */
   for (genvar late = 36; late < 48; late++) begin : dump_deadline
-    before_cycle_36: assert property (@(posedge clk) disable iff (!rst_n)
+    before_cycle_36: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(dump_valid && $past(slot_start, late) && $past(slot_count, late) == dump_slot));
   end
   /* verilator lint_on TICKCOUNT */
+
+`endif
 
 endmodule

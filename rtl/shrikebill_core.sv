@@ -526,7 +526,20 @@ module shrikebill_core #(
 
   assign functional_access = y_valid | clearing | (|rd_en);
 
-  bist_switch_quiet: assert property (@(posedge clk) disable iff (!clk_rst_n)
+`ifndef SYNTHESIS
+
+  // Flops start random, so the checks wait until the reset has reached them
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!clk_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  bist_switch_quiet: assert property (@(posedge clk) disable iff (!clk_rst_n || !reset_seen)
     (bist_en == $past(bist_en)) || (!functional_access && !$past(functional_access)));
+
+`endif
 
 endmodule

@@ -228,10 +228,23 @@ module slot_sequencer #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  slot_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+
+  // Flops start random, so the checks wait until the reset has reached them
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  slot_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(slot_start && ($past(slot_start, 1) || $past(slot_start, 2) || $past(slot_start, 3)
                      || $past(slot_start, 4) || $past(slot_start, 5) || $past(slot_start, 6)
                      || $past(slot_start, 7) || $past(slot_start, 8) || $past(slot_start, 9)
                      || $past(slot_start, 10) || $past(slot_start, 11))));
+
+`endif
 
 endmodule

@@ -249,10 +249,23 @@ module tap_selector #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  one_pending_move: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+
+  // Flops start random, so the checks wait until the reset has reached them
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_pending_move: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(move_create && move_pending));
 
-  one_weakest: assert property (@(posedge clk) disable iff (!rst_n)
+  one_weakest: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     weakest != '0 && (weakest & (weakest - 1'b1)) == '0);
+
+`endif
 
 endmodule

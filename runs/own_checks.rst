@@ -36,6 +36,8 @@ Check                       Checks                                Good input
 ``clock_skew.tcl``          arrival spread per domain, 0.6 ns     ``cts.odb``, placement parasitics
 ``hold_buffers.tcl``        hold cells under 8% of cell area      ``cts.odb``
 ``check_top_layer.tcl``     no signal wire or via above Metal5    ``final/final.odb`` of run 006
+``bench_random.tcl``        testbench with assertions from        RTL after commit ebe1d85
+                            random initial states
 ==========================  ====================================  ======================================
 
 2 Results
@@ -385,6 +387,58 @@ wiring. A copy of run 006's final database with one TopMetal1 wire added to
 On run 006's final database it read 45,431 signal nets and 576,102 wire and
 via shapes, listed the 38 port pins above Metal5 without judging them, and
 passed in 15 s.
+
+2.11 Testbench from random initial states
+-----------------------------------------
+
+``make bench-random`` builds the testbench on the RTL in Verilator with
+assertions on and runs nine short runs from random initial states
+(``+verilator+rand+reset+2``), on seeds 1 to 5. The RTL of commit ebe1d85
+failed at the first ``clk`` edge on seeds 3 and 5, before the reset had
+reached the flops.
+
+::
+
+   test=workload seed=3         FAIL    0.01 s  [6000] %Error: path_estimator.sv:783: Assertion failed in
+                                                shrikebill_tb.dut.u_core.u_path_estimator.corr_even_one_access: 'assert' failed.
+   bench random: FAIL, 4 of 10 runs
+
+The bench drives ``rst_n`` low from time 0. Where the simulator starts
+``rst_n`` at 0, there is no falling edge, so the reset synchronizers and all
+other flops keep their random values until the first ``clk`` edge. The
+assertions were disabled only while the synchronized reset was low, and at
+that edge they judged random state. Each of the 16 assertions now also
+waits for a flag that is set at the first clock edge with the reset low.
+The flag and the assertions are placed under ``ifndef SYNTHESIS``, which
+the sign-off ``design`` check accepts as a region for assertions. A flat
+generic synthesis with ``read_slang`` gave byte-identical netlists of
+32,199 cells before and after the change, both with ``SYNTHESIS`` defined,
+as the flow reads the RTL, and without it.
+
+A copy of the sources with ``tests/faults/corr_bank_collision.patch``
+applied moves the first accumulate write of each correlator bank onto the
+read of the third lag. ``make bench-random-fault`` builds that copy and
+runs the workload on seed 3, which failed at the first accumulate slot.
+
+::
+
+   test=workload seed=3         FAIL    0.03 s  [5171000] %Error: path_estimator.sv:794: Assertion failed in
+                                                shrikebill_tb.dut.u_core.u_path_estimator.corr_even_one_access: 'assert' failed.
+   bench-random-fault: PASS, tests/faults/corr_bank_collision.patch is reported
+
+The results before and after the change are listed below.
+
+=========================  ========================  ========================
+Input                      Before                    After
+=========================  ========================  ========================
+RTL, seeds 1 to 5          4 of 10 runs fail at      45 of 45 runs pass
+                           6 ns (seeds 3 and 5)
+RTL with the fault patch   not run                   fails, as it must
+=========================  ========================  ========================
+
+The build took 117 s on two threads and each run 0.12 s to 0.61 s, so the
+whole target took 2 min 14 s. Without ``PDK_ROOT``, or with no test or
+seed given, the script fails with a message before it builds anything.
 
 3 Not run
 =========

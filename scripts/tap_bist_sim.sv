@@ -21,7 +21,7 @@ module tap_bist_sim;
   localparam logic [3:0]  IR_BIST_START  = 4'b0100;
   localparam logic [3:0]  IR_BIST_RESULT = 4'b0101;
   localparam logic [3:0]  IR_BYPASS      = 4'b1111;
-  localparam logic [31:0] IDCODE         = 32'h1EC0_0001;
+  localparam logic [31:0] IDCODE         = 32'h2EC0_0001;
 
   localparam int          MACROS         = 6;
   localparam int          RESULT_BITS    = MACROS + 1;
@@ -312,7 +312,7 @@ module tap_bist_sim;
       check_idcode("IDCODE selected after trst_n at power-up");
       load_instruction(IR_IDCODE, captured);
       check(captured === IR_CAPTURE, "instruction register captures 0001", $sformatf("captured %b", captured));
-      check_idcode("IDCODE instruction reads 0x1EC00001");
+      check_idcode($sformatf("IDCODE instruction reads 0x%08h", IDCODE));
 
       // Bypass and every code without an instruction of its own
       check_bypass(IR_BYPASS, "BYPASS captures 0 and delays tdi by one cycle");

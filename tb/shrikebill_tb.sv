@@ -36,7 +36,7 @@ module shrikebill_tb;
   localparam logic [3:0]  IR_BIST_START  = 4'b0100;
   localparam logic [3:0]  IR_BIST_RESULT = 4'b0101;
   localparam logic [3:0]  IR_BYPASS      = 4'b1111;
-  localparam logic [31:0] IDCODE         = 32'h1EC0_0001;
+  localparam logic [31:0] IDCODE         = 32'h2EC0_0001;
 
   localparam real ADC_PERIOD  = 109.375;
   localparam real RING_PERIOD = 50.0;
@@ -2091,10 +2091,16 @@ module shrikebill_tb;
   // dac_data[11:8] at 0. A netlist with stitched chains drives the scan
   // outputs; the RTL and the netlist before scan insertion hold them at 0.
   // A flush holds the scan enable (adc_data[8]) at 1 and one pattern on all
-  // eight scan inputs for longer than the longest chain (493 flops in the
-  // integration notes; the flush allows for chains up to SCAN_CHECK_FROM),
-  // and then every scan output reads the pattern, or every one reads 0 where
-  // no chain exists. The inverted pattern follows, with the same answer.
+  // eight scan inputs, and the outputs are read from cycle SCAN_CHECK_FROM
+  // on. That covers the longest chain in the chain table of the integration
+  // notes (Scan chains) with margin. Every scan output then reads the
+  // pattern, or every one reads 0 where no chain exists. The inverted pattern
+  // follows, with the same answer.
+  //
+  // The check learns from the outputs whether chains exist, so a final
+  // netlist whose eight scan outputs all hold 0 passes it as one without
+  // chains. The shift of all eight chains in make test-final is the test that
+  // catches such a netlist.
   localparam int         SCAN_FLUSH_CYCLES = 1200;
   localparam int         SCAN_CHECK_FROM   = 600;
   localparam logic [7:0] SCAN_PATTERN      = 8'hA6;

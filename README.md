@@ -126,6 +126,7 @@ The flow:
     make signoff        # everything above, the signoff command and the own checks
     make test-final     # scan, TAP and memory BIST simulations of the final netlist
     make acceptance     # reference model against the specification, seeds 1 to 32
+    make bench-random   # testbench with assertions from random initial states
     make check-floorplan check-scan reset-xcheck check-top-layer check-skew
 
 `build/` is a link to a folder outside the checkout; every result is rebuilt
