@@ -37,6 +37,44 @@ if {$repair_mode ne "all"} {
     report_scenes $file "before repair in $repair_mode"
     close $file
 
+    # In shift the falling-edge converter capture flops have only the 4 ns
+    # between the tester's latest edge and the falling clk edge. Hold repair
+    # in the functional modes must therefore pad the branches that cts.tcl
+    # split off for each flop, and leave the trunk from each adc_data pad
+    # alone. Any other pin on a trunk, such as the scan input of a chain's
+    # head flop, first gets a branch buffer of its own for its hold delay.
+    set trunks {}
+    if {$repair_mode in {func bist tap}} {
+        set leaves {}
+        foreach pad [get_cells pad_adc_data_*.u_cell] {
+            set nets [get_nets -of_objects [get_pins -of_objects $pad -filter "name == p2c"]]
+            while {[llength $nets]} {
+                set net [lindex $nets 0]
+                set nets [lrange $nets 1 end]
+                lappend trunks $net
+                foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                    set cell [get_cells -of_objects $load]
+                    if {[string match adc_branch* [get_full_name $cell]]} continue
+                    if {![string match sg13g2_buf_* [get_property $cell ref_name]] &&
+                        ![string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+                        lappend leaves $load
+                        continue
+                    }
+                    lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                }
+            }
+        }
+        foreach leaf $leaves {
+            set db_pin [sta::sta_to_db_pin $leaf]
+            lassign [[$db_pin getInst] getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $leaf -buffer_name adc_branch_leaf \
+                -location [list [microns $x] [microns $y]]
+        }
+        set_dont_touch $trunks
+        puts "cts repair: [llength $trunks] converter input trunk nets held in $repair_mode,\
+            [llength $leaves] pins on them given a branch"
+    }
+
     # Setup reads about 0.6 ns worse at global routing than on placement
     # estimates, so the tree's repair keeps a margin
     repair_timing -setup -setup_margin 0.3 -skip_last_gasp -repair_tns 100
@@ -50,6 +88,10 @@ if {$repair_mode ne "all"} {
     optimize_mirroring
     check_placement -verbose
     elapsed "detailed placement"
+
+    if {[llength $trunks]} {
+        unset_dont_touch $trunks
+    }
 
     estimate_parasitics -placement
     set file [open $reports/cts_repair_$repair_mode.txt a]
