@@ -25,7 +25,7 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: all acceptance decap-figures synth floorplan pads macros pdn place scan check-scan check-macro-observe check-floorplan reset-xcheck \
         cts global-route route eco final gds views handoff check-skew check-hold-buffers check-scan-final \
-        check-top-layer reset-xcheck-final test-final bench-random bench-random-fault signoff clean
+        check-top-layer reset-xcheck-final test-final bench-random bench-random-fault check-handoff signoff clean
 
 all: place
 
@@ -237,6 +237,16 @@ handoff: gds views
 	ODB=$(FINAL_DIR)/final.odb DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt $(OPENROAD) scripts/scan_chains.tcl
 	tclsh scripts/manifest.tcl $(HANDOFF_DIR)
 
+# The views read back as an integrator would: flat timing of every mode
+# against the sign-off report of the same build, the timing views as cells
+# of a notional top, and the LEF pins on the GDS. It needs the report, so
+# it runs after the sign-off command.
+SIGNOFF_REPORT := build/signoff/shrikebill/report.json
+CHECK_HANDOFF   = SIGNOFF_REPORT=$(SIGNOFF_REPORT) JOBS=$(THREADS) tclsh scripts/check_handoff.tcl
+
+check-handoff: handoff
+	$(CHECK_HANDOFF)
+
 # ----------------------------------------------------------------------------
 # Own checks on the final layout
 # ----------------------------------------------------------------------------
@@ -290,12 +300,14 @@ test-final: final
 # Every result from the sources to GDS, the sign-off command and the
 # project's own checks. Each check runs even when an earlier one fails.
 # The own checks are single-threaded simulations and run beside the
-# sign-off command, whose log is printed when it ends.
+# sign-off command, whose log is printed when it ends. The hand-off folder
+# is built first, since the command's faults read it, and the hand-off check
+# runs last, on the report that the command has then written.
 OWN_CHECKS := check-floorplan check-macro-observe test-final reset-xcheck reset-xcheck-final check-skew check-hold-buffers \
               check-top-layer
 SIGNOFF_LOG := $(BUILD_DIR)/logs/signoff.log
 
-signoff: gds views
+signoff: handoff
 	@failed=""; \
 	signoff run signoff/shrikebill.toml -j $(THREADS) --record > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
@@ -303,6 +315,7 @@ signoff: gds views
 	done; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	cat $(SIGNOFF_LOG); \
+	$(CHECK_HANDOFF) || failed="$$failed check-handoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "sign-off and own checks passed"
 

@@ -56,19 +56,90 @@ file copy -force $final_dir/final_$corner.spef $views_dir/shrikebill_$corner.spe
 # ----------------------------------------------------------------------------
 
 # The functional mode stands for the chip in its system. Its flat constraints
-# are read without the board driver, because write_timing_model counts an
-# input's driving cell into every arc from that input.
+# are rewritten in three ways before the model is written. The board driver
+# is left out, because write_timing_model counts an input's driving cell into
+# every arc from that input. The forwarded dac_clk becomes a plain output of
+# the adc_clk tree with the dac_data budgets on adc_clk, because a generated
+# clock on an output port gives that port an arc against itself, which no
+# reader accepts. The scan-input bounds, which ignore clock latency, become
+# false paths, because a model folds the latency into every check.
+proc model_command {command} {
+    if {[regexp {^set_driving_cell } $command]} {
+        return ""
+    }
+    if {[regexp {^(create_generated_clock .*|set_clock_uncertainty .*|set_propagated_clock .*)dac_clk} $command]} {
+        return ""
+    }
+    if {[regsub {^set_max_delay -ignore_clock_latency(\\?\s+-from \[(?:list \[)?get_ports .*\])\s+[0-9.]+\s*$} \
+             $command {set_false_path -setup\1} command]} {
+        return "$command\n"
+    }
+    return [string map {{-clock [get_clocks {dac_clk}]} {-clock [get_clocks {adc_clk}]}} $command]
+}
+
 set source [open $views_dir/shrikebill_func.sdc]
 set lines [split [read $source] \n]
 close $source
 set model_sdc [file tempfile model_sdc_path]
-puts $model_sdc [join [lsearch -all -inline -not -glob $lines {set_driving_cell *}] \n]
+set command ""
+foreach line $lines {
+    append command $line \n
+    if {[string index $line end] eq "\\" || ![info complete $command]} continue
+    puts -nonewline $model_sdc [model_command $command]
+    set command ""
+}
 close $model_sdc
 
 read_cleanly "the flat func constraints" {read_sdc $model_sdc_path}
 file delete $model_sdc_path
 
 write_timing_model -library_name shrikebill_$corner -cell_name shrikebill $views_dir/shrikebill_$corner.lib
+
+# The model gives dac_clk a rising-edge and a falling-edge arc from adc_clk,
+# the second with negative delays for the rise, and a generated clock on
+# dac_clk takes its latency from the wrong one. The two are replaced by one
+# positive unate arc, with the rise of the rising-edge arc and the fall of
+# the falling-edge arc, so that the forwarded clock's latency reads through.
+set view_file $views_dir/shrikebill_$corner.lib
+set file [open $view_file]
+set view [read $file]
+close $file
+
+set pin_start [string first "pin(\"dac_clk\") \{" $view]
+if {$pin_start < 0} { error "views: shrikebill_$corner.lib holds no pin dac_clk" }
+set depth 0
+for {set pin_end $pin_start} {$pin_end < [string length $view]} {incr pin_end} {
+    switch -- [string index $view $pin_end] {
+        "\{" { incr depth }
+        "\}" { if {[incr depth -1] == 0} break }
+    }
+}
+set pin_group [string range $view $pin_start $pin_end]
+
+set table {\s+%s\([^)]*\) \{[^\}]*\}}
+set arcs {}
+foreach {edge tables} {rising_edge {cell_rise rise_transition} falling_edge {cell_fall fall_transition}} {
+    foreach name $tables {
+        if {![regexp "related_pin : \"adc_clk\";\\s+timing_type : $edge;(?:[format $table \\w+])*?([format $table $name])" \
+                  $pin_group -> found]} {
+            error "views: shrikebill_$corner.lib has no $name on the $edge arc of dac_clk"
+        }
+        append arcs $found
+    }
+}
+set header [lindex [regexp -inline {^pin\("dac_clk"\) \{\s+direction : output;\s+capacitance : [0-9.]+;} $pin_group] 0]
+if {$header eq ""} { error "views: shrikebill_$corner.lib pin dac_clk does not read" }
+set pin_group "$header
+      timing() {
+        related_pin : \"adc_clk\";
+        timing_sense : positive_unate;$arcs
+      }
+    \}"
+set view [string replace $view $pin_start $pin_end $pin_group]
+
+set file [open $view_file w]
+puts -nonewline $file $view
+close $file
 
 # ----------------------------------------------------------------------------
 # Corner-free views

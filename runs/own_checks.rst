@@ -38,6 +38,9 @@ Check                       Checks                                Good input
 ``check_top_layer.tcl``     no signal wire or via above Metal5    ``final/final.odb`` of run 006
 ``bench_random.tcl``        testbench with assertions from        RTL after commit ebe1d85
                             random initial states
+``check_handoff.tcl``       hand-off views timed flat against     ``handoff/`` of run 010 with its timing
+                            sign-off, timing views as cells,      models rebuilt, the sign-off report
+                            LEF pins on the GDS                   of run 010
 ==========================  ====================================  ======================================
 
 2 Results
@@ -439,6 +442,88 @@ RTL with the fault patch   not run                   fails, as it must
 The build took 117 s on two threads and each run 0.12 s to 0.61 s, so the
 whole target took 2 min 14 s. Without ``PDK_ROOT``, or with no test or
 seed given, the script fails with a message before it builds anything.
+2.12 Hand-off views
+-------------------
+
+``make check-handoff`` reads the hand-off folder back with OpenSTA and
+KLayout, with the checks and tolerances of the Shrikebill-EC Integration
+Notes (section 7.2). Three copies of run 010's folder were damaged by the
+scripts in ``tests/faults``. The first took the fast view's output pins from
+the slow view, the second made the slow SPEF's net ``pad_adc_data_6\.p2c``
+ten times heavier, and the third moved the LEF pin ``tdo`` 10 um east. Each
+failed on its own fault, in addition to the findings of the good folder.
+
+::
+
+   FAIL  fast view tdo latest 6.5888 ns is 1.00 of the slow view's 6.5888 ns, above 0.70
+   ring_out        latest     2.5282      6.1721      +3643.9   50.6       FAIL
+
+   shift     slow_1p08V_125C   -0.2511    0.0396     -290.7   0.1968     0.1968     +0.0     FAIL
+
+   tdo              SIGNAL      1     1  TopMetal2                   0        1  FAIL
+         TopMetal2 rect 1880 70 1950 140 not covered by metal
+
+A report without ``setup_slack_shift_fast_1p32V_m40C_ns`` and a missing
+report both failed, with ``FAIL  sign-off report holds no
+setup_slack_shift_fast_1p32V_m40C_ns`` and ``FAIL  no sign-off report``.
+
+On run 010's own folder the flat timing matched all 20 sign-off figures to
+0.0 ps and the layout passed, but the check failed on the timing models
+(``check-handoff: FAIL (96 findings, 165 s)`` with two jobs). The models had
+been written with the kit's cell Liberty, while sign-off times with the ORFS
+platform's copy. They gave ``dac_clk`` an arc against itself, which the
+Liberty reader refused, so a generated ``dac_clk`` had no latency, and they
+held the scan-input bounds of ``adc_data[0]`` to ``adc_data[7]`` with the
+clock latency folded in.
+
+::
+
+   FAIL  view_func_slow: Warning 1212: shrikebill_slow.lib line 143, timing group from output port.
+   FAIL  view_func_slow: Warning 1062: generated clock dac_clk source pin dac_clk missing paths from master clock adc_clk.
+   dac_data[0]     setup      16.1735     11.3397     -4833.8   300.4      FAIL
+
+``flow/views.tcl`` now writes the models from the platform's cell Liberty
+with the changes of the Integration Notes (section 7.1). The three models
+were rebuilt that way from run 010's final database in a separate folder,
+with the netlists, LEF and SPEF of run 010, and the check passed with two
+jobs.
+
+::
+
+   check-handoff: PASS (56 output hold and earliest figures not held, 171 s)
+
+The largest differences between view and flat netlist before and after are
+listed below, with the number of failed figures.
+
+==============================  ======================  ======================  ==========
+Figure                          Run 010 models          Rebuilt models          Tolerance
+==============================  ======================  ======================  ==========
+input setup and hold, slow      -84.8 ps, 33 failed     +0.1 ps                 10 ps
+input setup and hold, fast      -50.0 ps, 33 failed     +0.1 ps                 10 ps
+``dac_data`` setup, slow        -4971.1 ps, 12 failed   +44.4 ps                300 ps
+``dac_data`` setup, fast        -2023.2 ps, 12 failed   +4.8 ps                 126 ps
+``dac_data`` latest, slow       +55.5 ps                0.0 ps                  300 ps
+``tdo`` setup, slow             +2.9 ps                 +22.2 ps                132 ps
+reader warnings                 6                       0                       none
+==============================  ======================  ======================  ==========
+
+With ``SIGNOFF_REPORT=none`` the check on run 010's own folder printed
+``SKIPPED  flat timing against the sign-off report (SIGNOFF_REPORT=none)``,
+listed the flat slacks without judging them, and failed on the models as
+above.
+
+::
+
+   check-handoff: FAIL (96 findings, 56 output hold and earliest figures not held, views only, sign-off comparison skipped, 141 s)
+
+The sign-off configuration plants the fast-view and LEF faults itself, as
+``handoff_fast_view`` and ``handoff_lef_pin``, and runs the check on each
+copy with ``SIGNOFF_REPORT=none``. On a build folder with run 010's files
+and the rebuilt models, ``signoff run --only faults`` with one core gave
+``PASS  faults       2 of 2 items passed, 408 s``. The clean copy passed,
+the fast-view copy failed with 42 findings and the LEF copy with one, each
+printing the text that its entry names. The SPEF fault was not repeated on
+the rebuilt models.
 
 3 Not run
 =========

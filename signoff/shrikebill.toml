@@ -279,3 +279,29 @@ reason = "BIST start toggle from tck through a two-flop synchronizer"
 scheme = "synchroniser"
 from   = ["u_core.u_mbist.bist_done", "u_core.u_mbist.bist_fail"]
 reason = "BIST done and fail levels into tck through a two-flop synchronizer"
+
+# ----------------------------------------------------------------------------
+# Faults in the hand-off views
+# ----------------------------------------------------------------------------
+
+# This run writes its own report only when it ends, so the hand-off check
+# runs here without the comparison against that report.
+[[fault]]
+name    = "handoff_fast_view"
+build   = "tclsh tests/faults/handoff_fast_view.tcl"
+command = "SIGNOFF_REPORT=none JOBS=2 tclsh scripts/check_handoff.tcl"
+says    = "of the slow view's"
+needs   = ["build/shrikebill/handoff/shrikebill.gds", "build/shrikebill/handoff/shrikebill.lef",
+           "build/shrikebill/handoff/shrikebill.v", "build/shrikebill/handoff/shrikebill_pg.v",
+           "build/shrikebill/handoff/shrikebill_slow.spef", "build/shrikebill/handoff/shrikebill_typ.spef",
+           "build/shrikebill/handoff/shrikebill_fast.spef"]
+
+[[fault]]
+name    = "handoff_lef_pin"
+build   = "sh tests/faults/handoff_lef_pin.sh"
+command = "SIGNOFF_REPORT=none JOBS=2 tclsh scripts/check_handoff.tcl"
+says    = "not covered by metal"
+needs   = ["build/shrikebill/handoff/shrikebill.gds", "build/shrikebill/handoff/shrikebill.lef",
+           "build/shrikebill/handoff/shrikebill.v", "build/shrikebill/handoff/shrikebill_pg.v",
+           "build/shrikebill/handoff/shrikebill_slow.spef", "build/shrikebill/handoff/shrikebill_typ.spef",
+           "build/shrikebill/handoff/shrikebill_fast.spef"]
