@@ -29,6 +29,11 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
 all: place
 
+# With CHECK_ONLY=1 an own check reads the built files as they stand, and no
+# stage is remade first. The faults planted by the sign-off run rely on this.
+CHECK_ONLY ?=
+after = $(if $(CHECK_ONLY),,$(1))
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -81,7 +86,7 @@ place: pdn
 	    $(OPENROAD) flow/place.tcl)
 	@cat $(BUILD_DIR)/reports/place.txt
 
-check-floorplan: place
+check-floorplan: $(call after,place)
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 scan: place
@@ -89,19 +94,19 @@ scan: place
 	    $(OPENROAD) flow/scan.tcl)
 	@cat $(BUILD_DIR)/reports/scan.txt
 
-check-scan: scan
+check-scan: $(call after,scan)
 	ODB=$(BUILD_DIR)/scanned.odb $(OPENROAD) scripts/scan_chains.tcl
 	tclsh scripts/scan_shift_sim.tcl $(BUILD_DIR)/scanned.v
 
 # One capture for each of 18 stuck faults on macro inputs, which must change
 # the observation flop that the fault's input is folded into
-check-macro-observe: scan
+check-macro-observe: $(call after,scan)
 	ODB=$(BUILD_DIR)/scanned.odb $(OPENROAD) scripts/scan_chains.tcl
 	tclsh scripts/scan_shift_sim.tcl -observe $(BUILD_DIR)/scanned.v $(BUILD_DIR)/scan_chains.txt \
 	    $(BUILD_DIR)/macro_observe
 
 # Four-state reset check on the RTL and the synthesized netlist
-reset-xcheck: synth
+reset-xcheck: $(call after,synth)
 	scripts/reset_xcheck.sh rtl $(BUILD_DIR)/reset_xcheck/rtl
 	scripts/reset_xcheck.sh $(SYNTH_NETLIST) $(BUILD_DIR)/reset_xcheck/synth
 
@@ -251,7 +256,7 @@ check-handoff: handoff
 # Own checks on the final layout
 # ----------------------------------------------------------------------------
 
-check-skew: final
+check-skew: $(call after,final)
 	@failed=0; \
 	for mode in $(MODES); do \
 	    { MODE=$$mode $(OPENROAD) scripts/clock_skew.tcl 2>&1 || true; } | grep -v "^\[INFO ODB" | tee $(BUILD_DIR)/reports/skew_$$mode.txt; \
@@ -259,17 +264,17 @@ check-skew: final
 	done; \
 	exit $$failed
 
-check-hold-buffers: final
+check-hold-buffers: $(call after,final)
 	$(OPENROAD) scripts/hold_buffers.tcl
 
-check-top-layer: final
+check-top-layer: $(call after,final)
 	$(OPENROAD) scripts/check_top_layer.tcl
 
-check-scan-final: final
+check-scan-final: $(call after,final)
 	ODB=$(FINAL_DIR)/final.odb $(OPENROAD) scripts/scan_chains.tcl
 	tclsh scripts/scan_shift_sim.tcl $(FINAL_DIR)/final.v $(FINAL_DIR)/scan_chains.txt $(BUILD_DIR)/scan_sim_final
 
-reset-xcheck-final: final
+reset-xcheck-final: $(call after,final)
 	scripts/reset_xcheck.sh $(FINAL_DIR)/final.v $(BUILD_DIR)/reset_xcheck/final
 
 # ----------------------------------------------------------------------------
@@ -283,7 +288,7 @@ reset-xcheck-final: final
 BIST_FAULTS := dl_copy0_a dl_copy0_b dl_copy1_a dl_copy1_b dl_copy2_a dl_copy2_b corr_even corr_odd mag_store
 BIST_JOBS   := 3
 
-test-final: final
+test-final: $(call after,final)
 	@failed=""; \
 	ODB=$(FINAL_DIR)/final.odb $(OPENROAD) scripts/scan_chains.tcl || failed="$$failed scan-chains"; \
 	tclsh scripts/scan_shift_sim.tcl $(FINAL_DIR)/final.v $(FINAL_DIR)/scan_chains.txt \

@@ -281,7 +281,105 @@ from   = ["u_core.u_mbist.bist_done", "u_core.u_mbist.bist_fail"]
 reason = "BIST done and fail levels into tck through a two-flop synchronizer"
 
 # ----------------------------------------------------------------------------
-# Faults in the hand-off views
+# Faults planted for the own checks
+# ----------------------------------------------------------------------------
+
+# Each command runs one own check with CHECK_ONLY=1, on the built files of the
+# copy as they stand, so that no stage is remade there. The damage scripts
+# replace the file that they break rather than write into it, because a build
+# folder may hold links to another build. The two faults planted only at a
+# release take longest and come first, so that they start at once.
+
+# A final netlist whose chain ends no longer reach the scan outputs, as in a
+# netlist without chains, must fail the shift of every chain (design review,
+# CR-18). A clean run takes about an hour with one BIST run at a time.
+[[fault]]
+name    = "scan_outputs_tied"
+build   = "tclsh tests/faults/scan_outputs_tied.tcl"
+command = "make test-final CHECK_ONLY=1 THREADS=1 BIST_JOBS=1"
+says    = "mismatches, 0 strobes with dac_data[11:8] not 0"
+needs   = ["build/shrikebill/final/final.odb", "build/shrikebill/final/final.v", "build/shrikebill/scanned.v",
+           "build/shrikebill/synth/1_synth.v"]
+release = true
+
+# The clean run of the macro input observation takes about 15 minutes
+[[fault]]
+name    = "observer_input_tied"
+build   = '''tclsh tests/faults/pin_tied.tcl build/shrikebill/scanned.v 'u_core.u_delay_line.u_write_observer.parity[7]$_DFF_PN0_' D "1'b0"'''
+command = "make check-macro-observe CHECK_ONLY=1 THREADS=1"
+says    = "17 of 18 faults change their observation flop"
+needs   = ["build/shrikebill/scanned.odb", "build/shrikebill/scanned.v"]
+release = true
+
+[[fault]]
+name    = "notch_intruder"
+build   = "openroad -exit -no_init -threads 1 tests/faults/notch_intruder.tcl"
+command = "make check-floorplan CHECK_ONLY=1 THREADS=1"
+says    = "FAIL  notch_instances        1 instances inside"
+needs   = ["build/shrikebill/placed.odb"]
+
+[[fault]]
+name    = "lockup_removed"
+build   = "openroad -exit -no_init -threads 1 tests/faults/lockup_removed.tcl"
+command = "make check-scan-final CHECK_ONLY=1 THREADS=1"
+says    = "without a lockup latch"
+needs   = ["build/shrikebill/final/final.odb", "build/shrikebill/final/final.v"]
+
+[[fault]]
+name    = "scan_enable_tied"
+build   = '''tclsh tests/faults/pin_tied.tcl build/shrikebill/final/final.v 'u_core.u_coeff_bank.taps[2].coef[17]$_DFF_PN0_' SCE "1'b0"'''
+command = "make check-scan-final CHECK_ONLY=1 THREADS=1"
+says    = "mismatches, 0 strobes with dac_data[11:8] not 0"
+needs   = ["build/shrikebill/final/final.odb", "build/shrikebill/final/final.v"]
+
+# The slowed buffers sit in the clk tree of every mode, so the functional
+# mode alone shows them
+[[fault]]
+name    = "clock_buffers_slowed"
+build   = "openroad -exit -no_init -threads 1 tests/faults/clock_buffers_slowed.tcl"
+command = "make check-skew CHECK_ONLY=1 THREADS=1 MODES=func"
+says    = "domain and corner pairs spread over 0.6 ns"
+needs   = ["build/shrikebill/final/final.odb", "build/shrikebill/final/final_slow.spef", "build/shrikebill/final/final_fast.spef"]
+
+[[fault]]
+name    = "hold_cells_renamed"
+build   = "openroad -exit -no_init -threads 1 tests/faults/hold_cells_renamed.tcl"
+command = "make check-hold-buffers CHECK_ONLY=1 THREADS=1"
+says    = "FAIL  hold cells take"
+needs   = ["build/shrikebill/final/final.odb"]
+
+[[fault]]
+name    = "top_layer_wire"
+build   = "openroad -exit -no_init -threads 1 tests/faults/top_layer_wire.tcl"
+command = "make check-top-layer CHECK_ONLY=1 THREADS=1"
+says    = "FAIL  1 signal wire or via shapes above Metal5"
+needs   = ["build/shrikebill/final/final.odb"]
+
+# A spare input off its tie, a spare flop removed and a revision tie moved
+# away from its twin
+[[fault]]
+name    = "spare_cluster_broken"
+build   = "openroad -exit -no_init -threads 1 tests/faults/floorplan_spares.tcl"
+command = "make check-floorplan CHECK_ONLY=1 THREADS=1"
+says    = "not tied low in its cluster"
+needs   = ["build/shrikebill/placed.odb"]
+
+[[fault]]
+name    = "reset_tied_synth"
+build   = '''tclsh tests/faults/pin_tied.tcl build/shrikebill/synth/1_synth.v 'u_core.u_reg_ring.dp_hold$_DFFE_PN0P_' RESET_B "1'b1"'''
+command = "make reset-xcheck CHECK_ONLY=1"
+says    = "unknown samples"
+needs   = ["build/shrikebill/synth/1_synth.v"]
+
+[[fault]]
+name    = "reset_tied_final"
+build   = '''tclsh tests/faults/pin_tied.tcl build/shrikebill/final/final.v 'u_core.u_reg_ring.dp_hold$_DFFE_PN0P_' RESET_B "1'b1"'''
+command = "make reset-xcheck-final CHECK_ONLY=1"
+says    = "unknown samples"
+needs   = ["build/shrikebill/final/final.v"]
+
+# ----------------------------------------------------------------------------
+# Faults planted for the timing simulation and the hand-off check
 # ----------------------------------------------------------------------------
 
 # This run writes its own report only when it ends, so the hand-off check
@@ -289,7 +387,7 @@ reason = "BIST done and fail levels into tck through a two-flop synchronizer"
 [[fault]]
 name    = "handoff_fast_view"
 build   = "tclsh tests/faults/handoff_fast_view.tcl"
-command = "SIGNOFF_REPORT=none JOBS=2 tclsh scripts/check_handoff.tcl"
+command = "SIGNOFF_REPORT=none JOBS=1 tclsh scripts/check_handoff.tcl"
 says    = "of the slow view's"
 needs   = ["build/shrikebill/handoff/shrikebill.gds", "build/shrikebill/handoff/shrikebill.lef",
            "build/shrikebill/handoff/shrikebill.v", "build/shrikebill/handoff/shrikebill_pg.v",
@@ -299,9 +397,19 @@ needs   = ["build/shrikebill/handoff/shrikebill.gds", "build/shrikebill/handoff/
 [[fault]]
 name    = "handoff_lef_pin"
 build   = "sh tests/faults/handoff_lef_pin.sh"
-command = "SIGNOFF_REPORT=none JOBS=2 tclsh scripts/check_handoff.tcl"
+command = "SIGNOFF_REPORT=none JOBS=1 tclsh scripts/check_handoff.tcl"
 says    = "not covered by metal"
 needs   = ["build/shrikebill/handoff/shrikebill.gds", "build/shrikebill/handoff/shrikebill.lef",
            "build/shrikebill/handoff/shrikebill.v", "build/shrikebill/handoff/shrikebill_pg.v",
            "build/shrikebill/handoff/shrikebill_slow.spef", "build/shrikebill/handoff/shrikebill_typ.spef",
            "build/shrikebill/handoff/shrikebill_fast.spef"]
+
+# ----------------------------------------------------------------------------
+# Faults planted for the RTL assertions
+# ----------------------------------------------------------------------------
+
+# A read and a write on one correlator bank in the same cycle, which the
+# one-access assertion must report (design review, CR-19)
+[[fault]]
+patch = "tests/faults/corr_bank_collision.patch"
+fails = "bench"
