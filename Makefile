@@ -25,7 +25,7 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: all acceptance decap-figures synth floorplan pads macros pdn place scan check-scan check-macro-observe check-floorplan reset-xcheck \
         cts global-route route eco final gds views handoff check-skew check-hold-buffers check-scan-final \
-        check-top-layer reset-xcheck-final test-final bench-random bench-random-fault check-handoff signoff clean
+        check-top-layer reset-xcheck-final test-final bench-random bench-random-fault check-handoff sdf test-sdf check-scan-enable signoff clean
 
 all: place
 
@@ -270,6 +270,16 @@ check-hold-buffers: $(call after,final)
 check-top-layer: $(call after,final)
 	$(OPENROAD) scripts/check_top_layer.tcl
 
+# The scan enable's setup and hold in its tester window, which the scan
+# modes leave untimed, since they hold it constant
+check-scan-enable: $(call after,final)
+	@failed=0; \
+	for corner in slow fast; do \
+	    CORNER=$$corner FINAL_DIR=$(FINAL_DIR) sta -no_splash -exit scripts/scan_enable_timing.tcl \
+	        2>&1 | grep -v "^Warning" || failed=1; \
+	done; \
+	exit $$failed
+
 check-scan-final: $(call after,final)
 	ODB=$(FINAL_DIR)/final.odb $(OPENROAD) scripts/scan_chains.tcl
 	tclsh scripts/scan_shift_sim.tcl $(FINAL_DIR)/final.v $(FINAL_DIR)/scan_chains.txt $(BUILD_DIR)/scan_sim_final
@@ -288,15 +298,34 @@ reset-xcheck-final: $(call after,final)
 BIST_FAULTS := dl_copy0_a dl_copy0_b dl_copy1_a dl_copy1_b dl_copy2_a dl_copy2_b corr_even corr_odd mag_store
 BIST_JOBS   := 3
 
+# IDCODE that the TAP sessions expect
+IDCODE      := 2EC00001
+
 test-final: $(call after,final)
 	@failed=""; \
 	ODB=$(FINAL_DIR)/final.odb $(OPENROAD) scripts/scan_chains.tcl || failed="$$failed scan-chains"; \
 	tclsh scripts/scan_shift_sim.tcl $(FINAL_DIR)/final.v $(FINAL_DIR)/scan_chains.txt \
 	    $(BUILD_DIR)/scan_capture_final $(BUILD_DIR)/scanned.v || failed="$$failed scan"; \
-	tclsh scripts/tap_bist_sim.tcl -jobs $(BIST_JOBS) $(FINAL_DIR)/final.v $(BUILD_DIR)/tap_bist_final \
+	tclsh scripts/tap_bist_sim.tcl -jobs $(BIST_JOBS) -idcode $(IDCODE) $(FINAL_DIR)/final.v $(BUILD_DIR)/tap_bist_final \
 	    $(BIST_FAULTS) || failed="$$failed tap-bist"; \
 	if [ -n "$$failed" ]; then echo "test-final failed:$$failed"; exit 1; fi; \
 	echo "test-final passed"
+
+# The same sequences on the kit's timed models with the delays of the
+# extracted layout at the slow and fast corners. The SDF is a stage of its
+# own, so that a run repeats the simulation without writing it again.
+SDF_DIR  := $(BUILD_DIR)/test_sdf
+SDF_JOBS := 3
+
+sdf: $(call after,final)
+	$(call stage,sdf,$(SDF_DIR)/final_fast.sdf,$(FINAL_DIR)/final.v $(FINAL_DIR)/final_slow.spef \
+	        $(FINAL_DIR)/final_fast.spef $(STAGE_FILES) scripts/write_sdf.tcl,\
+	    for corner in slow fast; do \
+	        CORNER=$$corner FINAL_DIR=$(FINAL_DIR) SDF_DIR=$(SDF_DIR) sta -no_splash -exit scripts/write_sdf.tcl || exit 1; \
+	    done)
+
+test-sdf: sdf
+	tclsh scripts/test_sdf.tcl -jobs $(SDF_JOBS) -idcode $(IDCODE) $(FINAL_DIR) $(SDF_DIR) $(BUILD_DIR)/scanned.v
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -308,8 +337,8 @@ test-final: $(call after,final)
 # sign-off command, whose log is printed when it ends. The hand-off folder
 # is built first, since the command's faults read it, and the hand-off check
 # runs last, on the report that the command has then written.
-OWN_CHECKS := check-floorplan check-macro-observe test-final reset-xcheck reset-xcheck-final check-skew check-hold-buffers \
-              check-top-layer
+OWN_CHECKS := check-floorplan check-macro-observe test-final test-sdf bench-random reset-xcheck reset-xcheck-final check-skew check-hold-buffers \
+              check-top-layer check-scan-enable
 SIGNOFF_LOG := $(BUILD_DIR)/logs/signoff.log
 
 signoff: handoff

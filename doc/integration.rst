@@ -188,6 +188,7 @@ Pins                          Modes             Reference edge          Max     
 ``tdi``, ``tms``              func, bist, tap   falling ``tck``         45 ns     0 ns
 ``tdo``                       func, bist, tap   falling ``tck``         45 ns     0 ns
 Tester inputs                 shift, capture    rising ``clk``          16 ns     0 ns
+Scan enable ``adc_data[8]``   shift, capture    rising ``clk``          12 ns     4 ns
 Tester outputs                shift, capture    rising ``clk``          16 ns     0 ns
 ``tdi``, ``tms``              shift, capture    falling ``clk``         16 ns     0 ns
 ``tdo``                       shift, capture    falling ``clk``         16 ns     0 ns
@@ -397,9 +398,18 @@ has ended.
 -----------------
 
 The scan clock is ``clk`` at 25 MHz, and a tester cycle runs from one rising
-edge of ``clk`` to the next. The tester drives the scan inputs, the scan enable
-and ``rst_n`` 0 to 16 ns after the rising edge and strobes the scan outputs in
-the last 16 ns of the cycle.
+edge of ``clk`` to the next. The tester drives the scan inputs and ``rst_n`` 0
+to 16 ns after the rising edge, the scan enable 4 to 12 ns after it, and
+strobes the scan outputs in the last 16 ns of the cycle.
+
+The scan enable has the narrower window because it reaches the scan enable
+pin of every flop, and the scan modes hold it constant, so sign-off times
+neither of its changes. With the window of the other inputs, on run 010's
+layout, a change on the rising edge missed hold at the scan enable pins by up
+to 0.64 ns at the fast corner, and a change at 16 ns reached the converter
+capture flop of bit 8 1.13 ns too late for the falling edge at the slow
+corner. ``make check-scan-enable`` times both ends of the window on the final
+layout at the slow and fast corner.
 
 The chains are ordered by placement, and their lengths are within one flop of
 each other. Each chain starts with the falling-edge flops that it holds, and a

@@ -41,6 +41,8 @@ Check                       Checks                                Good input
 ``check_handoff.tcl``       hand-off views timed flat against     ``handoff/`` of run 010 with its timing
                             sign-off, timing views as cells,      models rebuilt, the sign-off report
                             LEF pins on the GDS                   of run 010
+``test_sdf.tcl``            scan, BIST and TAP runs with the      ``final/final.v`` of run 010 and the
+                            layout's delays at both corners       SDF written from its SPEF
 ==========================  ====================================  ======================================
 
 2 Results
@@ -524,6 +526,31 @@ and the rebuilt models, ``signoff run --only faults`` with one core gave
 the fast-view copy failed with 42 findings and the LEF copy with one, each
 printing the text that its entry names. The SPEF fault was not repeated on
 the rebuilt models.
+2.11 Production test with layout delays
+---------------------------------------
+
+``make test-sdf`` writes an SDF for the slow and fast corners with OpenSTA
+and runs the scan, BIST and TAP sequences on the kit's timed models in
+Icarus (integration notes, section 6.7). The broken input was a copy of run
+010's build in which ``tests/faults/sdf_scan_clock_to_q.tcl`` had made the
+clock-to-output delay of chain 3's cell 200
+(``u_core.u_path_estimator.mag_step[31]``) 40 ns longer in both SDF files.
+At the slow corner the cell passed each bit on one cycle late.
+
+::
+
+   flush: chain 3 bit of cycle 1 expected 1, seen 0 in cycle 498
+   chain 3: 498 cells, bit strobed 497 cycles after it is driven, 46 mismatches
+   scan shift: FAIL, 46 mismatches, 0 strobes with dac_data[11:8] not 0
+   test-sdf: FAIL in slow/scan, fast/scan
+
+At the fast corner the extra 40 ns is one shift period, and the clock skew
+to the next cell let the bit arrive in time, so the fast flush passed. The
+fast scan run failed on the broken and on the good build alike, in the
+capture, because the scan enable changed on the clock edge breaks hold at
+the scan flops (integration notes, section 6.7). With every tester input
+changed 2 ns after the edge, the fast scan run of the good build passed. The
+BIST and TAP runs passed at both corners on both builds.
 
 3 Not run
 =========

@@ -77,18 +77,55 @@ module scan_shift_sim;
 
   localparam int RESET_CYCLES = 6;
 
+  real drive        = DRIVE;
+  real enable_drive  = DRIVE;
+
+`ifdef SDF
+  // With delays the outputs must also hold their value to the end of the
+  // strobe window, where the next rising edge has not reached them yet. A
+  // cycle in which rst_n is low or changes is left out, since the reset
+  // clears the chains at once.
+  logic [CHAINS-1:0] last_strobe;
+  logic              last_reset_n  = 1'b0;
+  logic              window_open   = 1'b0;
+  int                window_errors = 0;
+  int                windows       = 0;
+`endif
+
   task automatic tester_cycle (input logic [CHAINS-1:0] scan_in, input logic scan_enable,
                                input logic reset_n, input logic clock_on,
                                output logic [CHAINS-1:0] scan_out);
+`ifdef SDF
+    windows += window_open;
+    if (window_open && dac_data[7:0] !== last_strobe) begin
+      if (window_errors < 5) begin
+        $display("dac_data[7:0] reads %b at the end of the strobe window at %0.3f ns, %b at its start",
+                 dac_data[7:0], $realtime, last_strobe);
+      end
+      window_errors++;
+    end
+`endif
     clk = clock_on;
-    #(DRIVE);
-    adc_data[7:0] = scan_in;
-    adc_data[8]   = scan_enable;
-    rst_n         = reset_n;
-    #(HIGH - DRIVE);
+    fork
+      begin
+        #(drive);
+        adc_data[7:0] = scan_in;
+        rst_n         = reset_n;
+      end
+      begin
+        #(enable_drive);
+        adc_data[8] = scan_enable;
+      end
+    join
+    #(HIGH - (drive > enable_drive ? drive : enable_drive));
     clk = 1'b0;
     #(STROBE - HIGH);
     scan_out = dac_data[7:0];
+`ifdef SDF
+    last_strobe  = scan_out;
+    window_open  = check_unused && reset_n && last_reset_n;
+    last_reset_n = reset_n;
+`endif
     if (check_unused && dac_data[11:8] !== 4'b0000) begin
       if (unused_errors < 5) begin
         $display("dac_data[11:8] reads %b in shift, not 0", dac_data[11:8]);
@@ -141,7 +178,27 @@ module scan_shift_sim;
   // Runs
   // --------------------------------------------------------------------------
 
+`ifdef SDF
+  string sdf_file;
+`endif
+
   initial begin
+`ifdef SDF
+    // Inputs change at the late end of their window by default, or at the
+    // rising edge itself with +drive=0
+    if (!$value$plusargs("sdf=%s", sdf_file)) begin
+      $display("scan shift: FAIL, no SDF file given");
+      $finish;
+    end
+    $sdf_annotate(sdf_file, dut);
+    if ($value$plusargs("drive=%f", drive)) begin
+      $display("scan inputs change %0.1f ns after the rising edge", drive);
+    end
+    enable_drive = drive;
+    if ($value$plusargs("enable_drive=%f", enable_drive)) begin
+      $display("scan enable changes %0.1f ns after the rising edge", enable_drive);
+    end
+`endif
     longest = 0;
     errors  = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -213,6 +270,13 @@ module scan_shift_sim;
     observe_run();
 `else
     capture_run();
+`endif
+`ifdef SDF
+    if (window_errors == 0) begin
+      $display("scan window: PASS, %0d strobe windows", windows);
+    end else begin
+      $display("scan window: FAIL, dac_data[7:0] changes in %0d of %0d strobe windows", window_errors, windows);
+    end
 `endif
     $finish;
   end

@@ -21,7 +21,6 @@ module tap_bist_sim;
   localparam logic [3:0]  IR_BIST_START  = 4'b0100;
   localparam logic [3:0]  IR_BIST_RESULT = 4'b0101;
   localparam logic [3:0]  IR_BYPASS      = 4'b1111;
-  localparam logic [31:0] IDCODE         = 32'h2EC0_0001;
 
   localparam int          MACROS         = 6;
   localparam int          RESULT_BITS    = MACROS + 1;
@@ -131,15 +130,42 @@ module tap_bist_sim;
   localparam real JTAG_DRIVE  = 45.0;
   localparam real JTAG_STROBE = 55.0;
 
+  real jtag_drive = JTAG_DRIVE;
+
+`ifdef SDF
+  // With delays tdo must also hold its value up to the tester's own strobe
+  // on the next falling edge, which it reaches only after that edge.
+  logic    last_tdo;
+  realtime last_strobe   = -1.0e9;
+  int      windows       = 0;
+  int      window_errors = 0;
+
+  always @(negedge tck) begin
+    if ($realtime - last_strobe < TCK_PERIOD) begin
+      windows++;
+      if (tdo !== last_tdo) begin
+        if (window_errors < 5) begin
+          $display("tdo reads %b at the falling edge at %0.3f ns, %b at the strobe", tdo, $realtime, last_tdo);
+        end
+        window_errors++;
+      end
+    end
+  end
+`endif
+
   // Returns the tdo bit that the rising edge of this cycle pairs with tdi
   task automatic tap_cycle(input logic tms_value, input logic tdi_value, output logic tdo_value);
     @(negedge tck);
-    #(JTAG_DRIVE);
+    #(jtag_drive);
     tms = tms_value;
     tdi = tdi_value;
-    #(JTAG_STROBE - JTAG_DRIVE);
+    #(JTAG_STROBE - jtag_drive);
     tdo_value = tdo;
     strobes++;
+`ifdef SDF
+    last_tdo    = tdo_value;
+    last_strobe = $realtime;
+`endif
     if (tdo_value === 1'bx) begin
       if (unknown < 5) begin
         $display("tdo reads x at %0.1f ns", $realtime);
@@ -210,10 +236,13 @@ module tap_bist_sim;
   // TAP checks
   // --------------------------------------------------------------------------
 
+  // The expected IDCODE comes from the make target
+  logic [31:0] idcode;
+
   task automatic check_idcode(input string name);
     logic [63:0] data_out;
     read_dr(32, data_out);
-    check(data_out[31:0] === IDCODE, name, $sformatf("read 0x%08h", data_out[31:0]));
+    check(data_out[31:0] === idcode, name, $sformatf("read 0x%08h", data_out[31:0]));
   endtask
 
   // BYPASS captures 0 and hands each tdi bit to tdo one cycle later
@@ -245,6 +274,7 @@ module tap_bist_sim;
                                   "A_DOUT"};
 
   task automatic force_fault(input int index);
+`ifndef SDF
     case (index)
       0: force dut.\u_core.u_delay_line.dl_copy[0].u_sram.u_macro .A_DOUT[13] = 1'b1;
       1: force dut.\u_core.u_delay_line.dl_copy[0].u_sram.u_macro .B_DOUT[13] = 1'b1;
@@ -257,6 +287,7 @@ module tap_bist_sim;
       8: force dut.\u_core.u_path_estimator.mag_store.u_macro .A_DOUT[13] = 1'b1;
       default: ;
     endcase
+`endif
   endtask
 
   // --------------------------------------------------------------------------
@@ -274,7 +305,34 @@ module tap_bist_sim;
   logic [6:0]  expected_result;
   realtime     started;
 
+  // +part=tap runs the identification, BYPASS and reset checks and reads
+  // BIST_RESULT once while the BIST runs. +part=bist starts the BIST and reads
+  // its result as a fault session does. Without it the session runs both.
+  string part;
+  string sdf_file;
+
   initial begin
+    if (!$value$plusargs("idcode=%h", idcode)) begin
+      $display("tap bist: FAIL, no IDCODE given");
+      $finish;
+    end
+    if (!$value$plusargs("part=%s", part)) begin
+      part = "all";
+    end
+    if (part != "all" && part != "tap" && part != "bist") begin
+      $display("tap bist: FAIL, unknown part %s", part);
+      $finish;
+    end
+`ifdef SDF
+    if (!$value$plusargs("sdf=%s", sdf_file)) begin
+      $display("tap bist: FAIL, no SDF file given");
+      $finish;
+    end
+    $sdf_annotate(sdf_file, dut);
+`endif
+    if ($value$plusargs("jtag_drive=%f", jtag_drive)) begin
+      $display("tdi and tms change %0.1f ns after the falling edge", jtag_drive);
+    end
     faulty      = -1;
     fault_index = -1;
     if ($value$plusargs("fault=%s", fault)) begin
@@ -307,12 +365,12 @@ module tap_bist_sim;
 
     // A fault session goes straight to the BIST, because the clean session
     // already covers the TAP and the fault does not touch it.
-    if (fault_index < 0) begin
+    if (fault_index < 0 && part != "bist") begin
       // Identification
       check_idcode("IDCODE selected after trst_n at power-up");
       load_instruction(IR_IDCODE, captured);
       check(captured === IR_CAPTURE, "instruction register captures 0001", $sformatf("captured %b", captured));
-      check_idcode($sformatf("IDCODE instruction reads 0x%08h", IDCODE));
+      check_idcode($sformatf("IDCODE instruction reads 0x%08h", idcode));
 
       // Bypass and every code without an instruction of its own
       check_bypass(IR_BYPASS, "BYPASS captures 0 and delays tdi by one cycle");
@@ -354,6 +412,9 @@ module tap_bist_sim;
     read_dr(RESULT_BITS, data_out);
     check(data_out[RESULT_BITS-1:0] === '0, "BIST_RESULT reads 0 while the BIST runs",
           $sformatf("read %b", data_out[RESULT_BITS-1:0]));
+    if (part == "tap") begin
+      finish_session();
+    end
 
     // Polls while the run cannot have ended, then the tester's read
     result = '0;
@@ -389,11 +450,19 @@ module tap_bist_sim;
     check(result === expected_result, $sformatf("BIST_RESULT reads %b", expected_result),
           $sformatf("read %b", result));
 
-    // Totals of every strobe
+    finish_session();
+  end
+
+  // Totals of every strobe and the verdict
+  task automatic finish_session();
     check(unknown == 0, $sformatf("tdo never x at %0d strobes and driven in the shift states", strobes),
           $sformatf("%0d strobes unknown", unknown));
     check(release_driven == 0, $sformatf("tdo floats at all %0d strobes outside them", release_strobes),
           $sformatf("%0d driven", release_driven));
+`ifdef SDF
+    check(window_errors == 0, $sformatf("tdo holds from the strobe to the next falling edge in %0d cycles", windows),
+          $sformatf("%0d changed", window_errors));
+`endif
 
     if (failures == 0) begin
       $display("tap bist: PASS, %0d checks", checks);
@@ -401,6 +470,6 @@ module tap_bist_sim;
       $display("tap bist: FAIL, %0d of %0d checks", failures, checks);
     end
     $finish;
-  end
+  endtask
 
 endmodule

@@ -5,9 +5,10 @@
 # ----------------------------------------------------------------------------
 
 set jobs 1
-if {[lindex $argv 0] eq "-jobs"} {
-    set jobs [lindex $argv 1]
-    set argv [lrange $argv 2 end]
+set idcode ""
+while {[lindex $argv 0] in {-jobs -idcode}} {
+    set argv [lassign $argv option value]
+    set [string range $option 1 end] $value
 }
 set netlist   [expr {[llength $argv] > 0 ? [lindex $argv 0] : "build/shrikebill/final/final.v"}]
 set work      [expr {[llength $argv] > 1 ? [lindex $argv 1] : [file join [file dirname $netlist] tap_bist_sim]}]
@@ -17,6 +18,10 @@ source [file join [file dirname [info script]] sim_models.tcl]
 
 if {![file exists $netlist]} {
     puts "tap bist: FAIL, no file $netlist"
+    exit 1
+}
+if {![regexp {^[0-9A-Fa-f]{8}$} $idcode]} {
+    puts "tap bist: FAIL, no IDCODE given (-idcode with eight hex digits)"
     exit 1
 }
 
@@ -53,6 +58,7 @@ proc start_run {run} {
     global work running
     set arguments [expr {$run eq "none" ? "" : "+fault=$run"}]
     regsub {^\+fault=no_force:(\w+)$} $arguments {+fault=\1 +no_force} arguments
+    append arguments " +idcode=$::idcode"
     set pipe [open "|timeout 3600 vvp -n $work/tap_bist_sim.vvp $arguments 2>@1" r]
     fconfigure $pipe -blocking 0
     fileevent $pipe readable [list read_run $run $pipe [clock seconds]]

@@ -382,6 +382,18 @@ needs   = ["build/shrikebill/final/final.v"]
 # Faults planted for the timing simulation and the hand-off check
 # ----------------------------------------------------------------------------
 
+# A clock-to-output 40 ns longer on one cell of chain 3 must fail the shift
+# at the slow corner. A clean run takes about 45 minutes with one job.
+[[fault]]
+name    = "sdf_scan_clock_to_q"
+build   = "tclsh tests/faults/sdf_scan_clock_to_q.tcl"
+command = "make test-sdf CHECK_ONLY=1 SDF_JOBS=1"
+says    = "test-sdf slow scan: FAIL, scan shift:"
+needs   = ["build/shrikebill/final/final.v", "build/shrikebill/final/final_slow.spef",
+           "build/shrikebill/final/final_fast.spef", "build/shrikebill/scanned.v",
+           "build/shrikebill/test_sdf/final_slow.sdf", "build/shrikebill/test_sdf/final_fast.sdf"]
+release = true
+
 # This run writes its own report only when it ends, so the hand-off check
 # runs here without the comparison against that report.
 [[fault]]

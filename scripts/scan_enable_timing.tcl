@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# scan_enable_timing.tcl
+# Setup and hold of the scan enable in test mode
+# ----------------------------------------------------------------------------
+
+# The scan modes hold adc_data[8] constant, so sign-off times neither of its
+# changes. Here it changes between 4 and 12 ns after the rising edge of clk,
+# as the tester description gives for the scan enable, and every path from
+# it must meet setup and hold in the capture mode with the case on it
+# lifted. The path to the converter capture flop of bit 8 binds the late
+# end and the scan enable pins the early end. One corner a session, as in
+# sign-off.
+set corner     $::env(CORNER)
+set final_dir  $::env(FINAL_DIR)
+set enable_min [expr {[info exists ::env(ENABLE_MIN)] ? $::env(ENABLE_MIN) : 4.0}]
+set enable_max [expr {[info exists ::env(ENABLE_MAX)] ? $::env(ENABLE_MAX) : 12.0}]
+
+set corner_names {
+    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $corner_names $corner]} {
+    puts "scan enable: FAIL, unknown corner $corner"
+    exit 1
+}
+lassign [dict get $corner_names $corner] cell_corner pad_corner sram_corner
+
+proc fail {message} {
+    puts "scan enable $::corner: FAIL, $message"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Netlist, libraries and parasitics
+# ----------------------------------------------------------------------------
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+if {[catch {
+    read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
+    read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pad_corner.lib
+    foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+        read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
+    }
+    read_verilog $final_dir/final.v
+    link_design shrikebill
+    set ::clock_tree_built 1
+    read_sdc flow/sdc/capture.sdc
+    read_spef $final_dir/final_$corner.spef
+} message]} {
+    fail "inputs do not read: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+set enable [get_ports {adc_data[8]}]
+unset_case_analysis $enable
+set_input_delay -clock clk -max $enable_max $enable
+set_input_delay -clock clk -min $enable_min $enable
+
+set failed 0
+foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -from $enable -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} { fail "no $check path from the scan enable" }
+    set worst ""
+    set endpoint ""
+    set enables 0
+    foreach path $paths {
+        set slack [get_property $path slack]
+        set pin [get_full_name [get_property $path endpoint]]
+        if {[string match */SCE $pin]} { incr enables }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set endpoint $pin
+        }
+    }
+    if {$enables < 3900} { fail "only $enables scan enable pins reached in $check" }
+    set verdict [expr {$worst >= 0.0 ? "PASS" : "FAIL"}]
+    if {$worst < 0.0} { set failed 1 }
+    puts [format "%-4s  %s %s: %d endpoints, %d of them SCE, worst %.3f ns at %s" \
+        $verdict $corner $check [llength $paths] $enables $worst $endpoint]
+}
+puts [format "scan enable %s: %s, changes %.1f to %.1f ns after the rising edge of clk" \
+    $corner [expr {$failed ? "FAIL" : "PASS"}] $enable_min $enable_max]
+exit $failed
