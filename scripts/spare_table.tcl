@@ -53,7 +53,7 @@ dict for {master count} $contents {
             lappend names "``[regsub {^spare_\d+_} [$inst getName] {}]``"
         }
     }
-    lappend content_rows [list "``$master``" $count [join $names ", "]]
+    lappend content_rows [list "``$master``" $count [join [lsort $names] ", "]]
 }
 
 # ----------------------------------------------------------------------------
@@ -105,7 +105,7 @@ proc table {headings rows} {
 set table_file [expr {[info exists ::env(TABLE)] ? $::env(TABLE) \
     : [file join [file dirname $odb_file] spare_list.rst]}]
 set file [open $table_file w]
-puts $file [table {Cell Count Instances} $content_rows]
+puts $file [table {Cell Count Instances} [lsort -index 0 $content_rows]]
 puts $file ""
 puts $file [table {Cluster "X (um)" "Y (um)" "Width (um)"} $rows]
 puts $file ""
