@@ -15,7 +15,9 @@ trial synthesis was reviewed in the same way, which gave TR-1 to TR-6. TR-7
 came from the timing of the first clock tree. CR-1 to CR-6 came from
 reading the first whole sign-off run and the testbench after RTL freeze, and
 CR-7 to CR-12 from reading run 006, CR-13 to CR-15 from reading run 007,
-and CR-16 and CR-17 from run 008.
+and CR-16 and CR-17 from run 008. CR-18 to CR-23 came from the review of
+release 1.0, CR-24 and CR-26 from the checks that it asked for, and CR-25
+from the first trial build of release 1.1.
 CR-4 closes TR-4. Each fix below is built into the design,
 and the last column names the testbench run or sign-off check that covers
 it.
@@ -478,6 +480,132 @@ The findings are listed below.
        a buffer of its own beside its driver. On run 008's routed database
        it buffered three enables, and none stayed over 0.2 ns.
      - sign-off ``clocks`` in run 010
+   * - CR-18
+     - ``test_entry`` learns from the scan outputs whether chains exist, so
+       that one bench serves the RTL, the synthesized and the final
+       netlists. A final netlist whose eight scan outputs all hold 0 passes
+       it as one without chains, and sign-off's gate-level runs give the
+       bench the same plusargs on every netlist.
+     - low
+     - None in the design. The bench comment says so, and that the flush
+       covers the longest chain of the chain table with margin, in place of
+       a flop count that changes from run to run. The test that catches such
+       a netlist is the shift of all eight chains in ``make test-final``.
+     - ``make test-final`` on a copy of the final netlist with the eight
+       scan outputs tied to 0, which fails (sign-off fault
+       ``scan_outputs_tied``)
+   * - CR-19
+     - The RTL assertions hold their checks off only while ``rst_n`` is
+       low. With random initial state (``+verilator+rand+reset+2``, seeds 3
+       and 5) ``corr_even_one_access`` fired at the first edge of ``clk``,
+       before any reset had reached the flops.
+     - low
+     - Each module with assertions sets a ``reset_seen`` bit at the first
+       edge with its reset low, and every assertion is disabled until then.
+       The bit and the assertions sit in a block that synthesis leaves out,
+       and the synthesized netlist is byte-identical.
+     - ``make bench-random`` in CI (nine tests on seeds 1 to 5 from random
+       initial state); ``make bench-random-fault``, whose patch puts a read
+       and a write on one correlator bank in the same cycle and must make
+       ``corr_even_one_access`` fire
+   * - CR-20
+     - ``make test-final`` proves the production-test sequences with zero
+       delay, so a sequence that only works without the layout's delays
+       would pass.
+     - medium
+     - ``make test-sdf`` writes SDF of the final layout at the slow and
+       fast corner with OpenSTA from the parasitics that sign-off times, and
+       runs the kit's cell, pad and SRAM models with their specify blocks in
+       Icarus: the shift of all eight chains with one capture at 25 MHz, the
+       BIST of all six macros at 117.5 MHz and the TAP session at 10 MHz,
+       with the tester's drive and strobe times. A wrong value, or an x or z
+       at a strobe, fails a run. Icarus does not evaluate timing checks, and
+       what it cannot annotate is counted in the report. On run 010's layout
+       it found CR-26.
+     - ``make test-sdf`` in run 011
+   * - CR-21
+     - The hand-off views were written but never read back by a tool, so a
+       view that differs from the layout it stands for would reach the
+       integrator unseen.
+     - medium
+     - ``make check-handoff`` times the hand-off netlist, SPEF and SDC of
+       each mode at the slow and fast corner and must reproduce sign-off's
+       worst setup and hold slack within 5 ps, reads the timing views as the
+       cell of a notional top and compares every port's setup, hold and
+       latest output time with the flat figures, and finds every LEF pin on
+       a GDS shape of its layer under its port's label. On run 010's views
+       it found the Liberty mismatch of CR-24 and two model faults, now
+       fixed in the views stage. The forwarded ``dac_clk`` had arcs against
+       itself, and the scan-input bounds, which ignore clock latency, came
+       out with the latency folded in.
+     - ``make check-handoff`` in run 011; sign-off faults
+       ``handoff_fast_view`` and ``handoff_lef_pin``
+   * - CR-22
+     - Sign-off's ``faults`` check had nothing to judge, because no fault
+       was listed. The own checks had each been seen to fail once, on inputs
+       broken by hand and not kept.
+     - low
+     - Every own check that stands in for or beside sign-off has a
+       ``[[fault]]``: a committed script under ``tests/faults`` that breaks
+       one built file, the command that runs the check on the built files
+       alone (``CHECK_ONLY=1``), and the message it must print. The two
+       that take close to an hour, ``test-final`` with the scan outputs tied
+       and ``make test-sdf`` with a slowed scan cell, run only at a release,
+       as does the macro observation (15 minutes).
+     - sign-off ``faults`` in run 011
+   * - CR-23
+     - The IDCODE version was a constant inside the TAP's capture logic, so
+       synthesis folded it into the gates and a new revision would need new
+       base layers.
+     - low
+     - The version field comes from ``revision_ties``, one tie cell per bit
+       with a cell of the other value beside it, kept through synthesis and
+       fixed next to its load in the TAP. Release 1.1 reads version 2
+       (0x2EC00001). A revision changes a bit by moving its net to the twin
+       on Metal1. This is an RTL change after freeze, made for this row.
+     - ``tap_bist`` bench run and ``make test-final`` (IDCODE 0x2EC00001);
+       own floorplan check ``revision_bit0`` to ``revision_bit3``
+   * - CR-24
+     - CR-15 rested on a misreading. Sign-off times with the ORFS platform's
+       copy of the cell Liberty (0.1.3) and the kit's pad and SRAM Liberty,
+       while since CR-15 the flow and the hand-off views read the kit's cell
+       Liberty (0.1.4). On run 010 the flow read func setup at +0.320 ns
+       where sign-off read +0.388 ns, and the timing views were off by 15
+       to 85 ps at every input.
+     - medium
+     - The flow, the mode constraints and the views read the platform's
+       cell Liberty again, beside the kit's pad and SRAM Liberty.
+     - ``make check-handoff`` (flat slack within 5 ps of sign-off); flow
+       against sign-off margins in run 011
+   * - CR-25
+     - On the first trial build of release 1.1, hold repair in ``func``
+       put four delay cells on the trunk from ``adc_data[4]``, which also
+       feeds the falling-edge capture flop. In shift that flop has 4 ns
+       from the tester's latest edge, and shift setup fell to -1.37 ns.
+     - high
+     - In the functional modes the tree's repair holds each ``adc_data``
+       trunk, so that hold delay goes on the branch of each flop. A pin
+       that hangs on a trunk directly, such as the scan input of a chain's
+       head flop, first gets a branch buffer of its own.
+     - the tree stage of run 011 (shift and func after repair); sign-off
+       ``slack`` in run 011
+   * - CR-26
+     - The scan modes hold the scan enable (``adc_data[8]``) constant, so no
+       mode times its changes, and the flow constraints set it false. The
+       tester description let it change 0 to 16 ns after the rising edge of
+       ``clk``. On run 010's layout a change on the edge missed hold at the
+       scan enable pins by up to 0.64 ns at the fast corner, and
+       ``make test-sdf`` read 1,070 wrong capture bits there. A change at
+       16 ns reached the converter capture flop of bit 8 1.13 ns after the
+       falling edge at the slow corner.
+     - high
+     - None in the design. The tester drives the scan enable 4 to 12 ns
+       after the rising edge, in the integration notes and the chain
+       description, and ``make check-scan-enable`` times both ends of that
+       window at the slow and fast corner on the final layout, with the case
+       on the scan enable lifted in the capture mode.
+     - ``make check-scan-enable`` and ``make test-sdf`` (fast scan run with
+       the scan enable at 4 ns) in run 011
 
 2 Requirements
 ==============

@@ -36,13 +36,17 @@ Check                       Checks                                Good input
 ``clock_skew.tcl``          arrival spread per domain, 0.6 ns     ``cts.odb``, placement parasitics
 ``hold_buffers.tcl``        hold cells under 8% of cell area      ``cts.odb``
 ``check_top_layer.tcl``     no signal wire or via above Metal5    ``final/final.odb`` of run 006
-``bench_random.tcl``        testbench with assertions from        RTL after commit ebe1d85
+``bench_random.tcl``        testbench with assertions from        RTL of commit 0a87b7f
                             random initial states
 ``check_handoff.tcl``       hand-off views timed flat against     ``handoff/`` of run 010 with its timing
                             sign-off, timing views as cells,      models rebuilt, the sign-off report
                             LEF pins on the GDS                   of run 010
 ``test_sdf.tcl``            scan, BIST and TAP runs with the      ``final/final.v`` of run 010 and the
                             layout's delays at both corners       SDF written from its SPEF
+``scan_enable_timing.tcl``  setup and hold of the scan enable in  ``final/final.v`` and SPEF of run 010
+                            its tester window, both corners
+``check_floorplan.tcl``     spare clusters, share and reach, the  ``placed.odb`` of the trial build of
+                            revision tie pairs                    release 1.1
 ==========================  ====================================  ======================================
 
 2 Results
@@ -398,7 +402,7 @@ passed in 15 s.
 
 ``make bench-random`` builds the testbench on the RTL in Verilator with
 assertions on and runs nine short runs from random initial states
-(``+verilator+rand+reset+2``), on seeds 1 to 5. The RTL of commit ebe1d85
+(``+verilator+rand+reset+2``), on seeds 1 to 5. The RTL before the change
 failed at the first ``clk`` edge on seeds 3 and 5, before the reset had
 reached the flops.
 
@@ -444,6 +448,7 @@ RTL with the fault patch   not run                   fails, as it must
 The build took 117 s on two threads and each run 0.12 s to 0.61 s, so the
 whole target took 2 min 14 s. Without ``PDK_ROOT``, or with no test or
 seed given, the script fails with a message before it builds anything.
+
 2.12 Hand-off views
 -------------------
 
@@ -526,7 +531,8 @@ and the rebuilt models, ``signoff run --only faults`` with one core gave
 the fast-view copy failed with 42 findings and the LEF copy with one, each
 printing the text that its entry names. The SPEF fault was not repeated on
 the rebuilt models.
-2.11 Production test with layout delays
+
+2.13 Production test with layout delays
 ---------------------------------------
 
 ``make test-sdf`` writes an SDF for the slow and fast corners with OpenSTA
@@ -547,12 +553,242 @@ At the slow corner the cell passed each bit on one cycle late.
 At the fast corner the extra 40 ns is one shift period, and the clock skew
 to the next cell let the bit arrive in time, so the fast flush passed. The
 fast scan run failed on the broken and on the good build alike, in the
-capture, because the scan enable changed on the clock edge breaks hold at
-the scan flops (integration notes, section 6.7). With every tester input
+capture (1,070 bits), because a scan enable changed on the clock edge breaks
+hold at the scan flops (design review, CR-26). With every tester input
 changed 2 ns after the edge, the fast scan run of the good build passed. The
 BIST and TAP runs passed at both corners on both builds.
 
-3 Not run
+With the scan enable driven 12 ns after the edge at the slow corner and
+4 ns after it at the fast corner, as the tester description now gives, the
+good build of run 010 passed every run in 891 s on four jobs, with that
+run's IDCODE expected.
+
+::
+
+   test-sdf slow scan: PASS, 8 chains flushed, capture 2227 strobed bits changed by the capture, 3502 compared, 498 unknown in the reference, 2780 strobe windows held (606 s)
+   test-sdf fast scan: PASS, 8 chains flushed, capture 2227 strobed bits changed by the capture, 3502 compared, 498 unknown in the reference, 2780 strobe windows held (575 s)
+   test-sdf: PASS
+
+2.14 Scan enable timing
+-----------------------
+
+``make check-scan-enable`` times every path from ``adc_data[8]`` in the
+capture mode with the case on it lifted, in one session a corner. On run
+010's layout the tester window of the other inputs, 0 to 16 ns after the
+rising edge, failed at both ends, and the window of 4 to 12 ns passed.
+
+::
+
+   FAIL  fast hold: 3997 endpoints, 3995 of them SCE, worst -0.641 ns at u_core.u_reg_ring.request_seen$_DFF_PN0_/SCE
+   FAIL  slow setup: 3997 endpoints, 3995 of them SCE, worst -1.130 ns at u_core.u_conv_if.capture_q[8]$_DFF_NN0_/D
+   PASS  slow setup: 3997 endpoints, 3995 of them SCE, worst 2.870 ns at u_core.u_conv_if.capture_q[8]$_DFF_NN0_/D
+   PASS  fast hold: 3997 endpoints, 3995 of them SCE, worst 3.359 ns at u_core.u_reg_ring.request_seen$_DFF_PN0_/SCE
+
+The first two lines came from ``ENABLE_MIN=0`` and ``ENABLE_MAX=16``. The
+check has no sign-off fault of its own. It was seen to fail only through
+these two settings, not on a damaged build.
+
+2.15 Spare cells and revision ties
+----------------------------------
+
+``tests/faults/floorplan_spares.tcl`` took the input ``A`` of
+``spare_05_nand2_0`` off its tie, removed ``spare_20_flop`` and moved the
+twin of version bit 2 20 um east into the next row, on a copy of the trial
+build's ``placed.odb``. The floorplan check failed on both parts and passed
+the rest.
+
+::
+
+   FAIL  spare_clusters         35 clusters, spare_20 holds 13 roles; spare_05_nand2_0/A not tied low in its cluster
+   FAIL  revision_bit2          sg13g2_tielo drives, twin 20.0 um away in another row, 2.9 um from its load
+   42 passed, 2 failed
+
+On the trial build's own ``placed.odb`` the check passed 44 of 44, with 35
+clusters, 1.16% of the cell area, and no row point over 290 um from a
+cluster.
+
+3 Faults planted at sign-off
+============================
+
+3.1 Method
+----------
+
+Every own check now has a ``[[fault]]`` entry in the sign-off
+configuration, so the ``faults`` check of the ``signoff`` command repeats the
+broken-input runs of section 2 on each sign-off run. For each entry the
+command copies the project and its build into a scratch folder, runs the
+damage script of ``tests/faults`` there and then the own check, which must
+exit with an error and print the given text. The same check is first run on
+a clean copy, where it must pass without printing that text. A clean run is
+shared by the faults whose commands are equal.
+
+Once the project and its build pass 3 GB, a copy holds only the files under
+1 MB, the tracked files, the files that the configuration names and the
+built files that a fault lists under ``needs``. Each fault lists the built
+files that its check reads. A folder of an earlier sign-off run counts only
+with its report. The commands pass ``CHECK_ONLY=1``, which drops the stage prerequisites of the
+own-check targets, so make reads the copied databases and netlists as they
+stand and never remakes a stage. They also pass ``THREADS=1``, because the
+command gives each step one core. A damage script writes a new file and
+renames it over the old one, so that a build folder made of links to
+another build is never written through.
+
+3.2 Checks and faults
+---------------------
+
+``check_floorplan.tcl``. The first flop by name in ``placed.odb``
+(``u_core.dp_reset``) is moved to the middle of the notch.
+
+::
+
+   FAIL  notch_instances        1 instances inside
+   36 passed, 1 failed
+
+``scan_chains.tcl`` on ``final/final.odb``. The first lockup latch by name
+(``scan_lockup_0_0``) is removed and its output loads are moved to its input
+net, through ``make check-scan-final``.
+
+::
+
+   FAIL  chain 0 changes tree from u_core.u_jtag_tap.dr_shift\[2\]$_DFFE_PN0P_ to
+         u_core.u_mbist.capture_b\[63\]$_DFF_PN0_ without a lockup latch
+   scan chains: FAIL (1 findings)
+
+``scan_shift_sim.tcl`` on ``final/final.v``. The scan enable pin of
+``u_core.u_coeff_bank.taps[2].coef[17]`` is tied to 0, so the flop loads its
+functional input in shift. The layout database is left clean, so the chain
+trace passes and the simulation must find the fault.
+
+::
+
+   chain 1: 498 cells, bit strobed 498 cycles after it is driven, 122 mismatches
+   scan shift: FAIL, 122 mismatches, 0 strobes with dac_data[11:8] not 0
+
+``scan_shift_sim.tcl -observe`` on ``scanned.v``. The D pin of the write
+observer's ``parity[7]`` is tied to 0, as with input B1 of section 2.9.
+
+::
+
+   observe: dl_copy[*] A_DIN[13] stuck at 1 changes 0 unloaded bits
+   observe: dl_copy[*] A_DIN[13] FAIL, the observation flop at chain 0 cell 309 does not change
+   macro observe: FAIL, 17 of 18 faults change their observation flop
+
+``clock_skew.tcl``. A leaf buffer of the ``clk`` register tree
+(``clkbuf_leaf_0_core_clk_regs``) and the two buffers above it become
+``sg13g2_dlygate4sd3_1``. The delay cell has the pins of the buffer, so the
+extracted SPEF still reads cleanly against the changed database. The fault
+runs the functional mode alone, since the slowed buffers lie in the ``clk``
+tree of every mode. A single slowed leaf buffer raised the spread only from
+0.391 to 0.644 ns, too close to the limit for a lasting test.
+
+::
+
+   func     clk       func_slow     3265     2.324     5.477     3.153  FAIL
+   func     clk       func_fast     3265     0.969     2.208     1.239  FAIL
+   FAIL  func: 2 domain and corner pairs spread over 0.6 ns
+
+``hold_buffers.tcl``. All 6,686 buffers of ``final/final.odb`` that are not
+hold or DAC delay cells are renamed ``hold900000`` onward.
+
+::
+
+   hold cell share                         12.91 %
+   FAIL  hold cells take 12.91 % of standard cell area, limit 8.0 %
+
+``check_top_layer.tcl``. A 20 um TopMetal1 wire is added to the ``tdi`` net
+of ``final/final.odb`` at its port.
+
+::
+
+   tdi                                      wire          TopMetal1  1744.180 104.180 um
+   FAIL  1 signal wire or via shapes above Metal5
+
+``reset_xcheck.sh`` on ``synth/1_synth.v`` and on ``final/final.v``. The
+reset pin of ``u_core.u_reg_ring.dp_hold`` is tied high in each netlist, as
+in section 2.4. The RTL run of ``make reset-xcheck`` still passes first.
+
+::
+
+   reset_xcheck: dac_data is xxxxxxxxxxxx at 495.5 ns after rst_n release
+   reset_xcheck: FAIL, 5024 unknown samples
+
+``make test-final`` on ``final/final.v``. The scan stitching hands the loads
+of each scan output placeholder (``u_core.u_test_ctrl.scan_out_tie[N]``) to
+the last cell of its chain. The damage script finds these eight pins on the
+placeholder nets of ``synth/1_synth.v`` and ties them to 0 in the final
+netlist, which gives a netlist that looks like one without chains. The chain
+trace on the clean database passes, and the shift fails on every chain.
+
+::
+
+   chain 0: 498 cells, bit strobed 497 cycles after it is driven, 90 mismatches
+   chain 1: 498 cells, bit strobed 498 cycles after it is driven, 92 mismatches
+   chain 2: 498 cells, bit strobed 498 cycles after it is driven, 96 mismatches
+   chain 3: 498 cells, bit strobed 497 cycles after it is driven, 90 mismatches
+   chain 4: 498 cells, bit strobed 497 cycles after it is driven, 89 mismatches
+   chain 5: 498 cells, bit strobed 497 cycles after it is driven, 96 mismatches
+   chain 6: 497 cells, bit strobed 496 cycles after it is driven, 97 mismatches
+   chain 7: 497 cells, bit strobed 497 cycles after it is driven, 104 mismatches
+   scan shift: FAIL, 754 mismatches, 0 strobes with dac_data[11:8] not 0
+   scan capture: FAIL, 1969 strobed bits changed by the capture, 1718 mismatches
+                 against the reference, 8 shift errors after the capture, ...
+   tap bist: PASS in none, dl_copy0_a, dl_copy0_b, dl_copy1_a, dl_copy1_b, dl_copy2_a, ...
+   test-final failed: scan
+
+3.3 Results
+-----------
+
+The faults were planted in copies of release 1.0's build (run 010, commit
+d98658a). Other files were added to that build to bring it over 3 GB, so
+that each copy held only the listed files. The eight faults of ordinary runs
+were run with ``signoff run --only faults -j 2``, which printed ``PASS  faults  8 of 8 items passed,
+526 s``. The two faults that are planted only at a release (``release =
+true``) take longer than 10 minutes. A release run cannot be limited with
+``--only``, so they were run once with ``--only faults`` from a copy of the
+configuration that holds only these two entries without ``release = true``,
+and with ``BIST_JOBS=2`` instead of 1 in the ``test-final`` command.
+
+The table below gives each fault, the text that its check must print, and
+the wall time of the clean run, the damage script and the damaged run. The
+copies themselves took a few seconds each.
+
+========================  =======================  ===================================================  ==========  ======  ==========
+Fault                     Own check                Text that the check prints                                Clean  Damage     Damaged
+========================  =======================  ===================================================  ==========  ======  ==========
+``notch_intruder``        ``check-floorplan``      ``FAIL  notch_instances        1 instances inside``        11 s     1 s         9 s
+``lockup_removed``        ``check-scan-final``     ``without a lockup latch``                                255 s     1 s         4 s
+``scan_enable_tied``      ``check-scan-final``     ``mismatches, 0 strobes with dac_data[11:8] not 0``       255 s     0 s       268 s
+``clock_buffers_slowed``  ``check-skew``, func     ``domain and corner pairs spread over 0.6 ns``             45 s     3 s        52 s
+``hold_cells_renamed``    ``check-hold-buffers``   ``FAIL  hold cells take``                                   3 s     2 s         3 s
+``top_layer_wire``        ``check-top-layer``      ``FAIL  1 signal wire or via shapes above Metal5``         12 s     2 s        11 s
+``reset_tied_synth``      ``reset-xcheck``         ``unknown samples``                                        17 s     0 s        17 s
+``reset_tied_final``      ``reset-xcheck-final``   ``unknown samples``                                        15 s     0 s        19 s
+``observer_input_tied``   ``check-macro-observe``  ``17 of 18 faults change their observation flop``         963 s     0 s   782 s (1)
+``scan_outputs_tied``     ``test-final``           ``mismatches, 0 strobes with dac_data[11:8] not 0``  2363 s (2)     4 s  2032 s (2)
+========================  =======================  ===================================================  ==========  ======  ==========
+
+(1) The planted run was stopped after 2 minutes, so the time is that of the
+same damage and command in a scratch copy of the same build, which printed
+the text and exited with status 2.
+
+(2) With two BIST simulations at a time. The committed command runs one,
+which takes about an hour for each run.
+
+Both release faults were caught. On the clean copies the checks printed
+``macro observe: PASS, 18 of 18 faults change their observation flop`` and
+``test-final passed``. With the scan outputs tied, ``test-final`` printed the
+lines of section 4.2, its TAP and BIST runs all passed, and it exited with
+status 2. That run gave ``1 of 2 items passed``, the other item being the
+stopped observation run of note (1).
+
+The configuration also plants ``spare_cluster_broken`` (section 2.15),
+``handoff_fast_view`` and ``handoff_lef_pin`` (section 2.12), the release
+fault ``sdf_scan_clock_to_q`` (section 2.13), and the patch
+``tests/faults/corr_bank_collision.patch``, which sign-off's ``bench``
+check must fail on. The patch fault alone passed ``--only faults`` in 123 s
+on the commit before run 011.
+
+4 Not run
 =========
 
 All own checks ran on run 007's final layout and netlist from ``make
