@@ -217,22 +217,39 @@ elapsed "design repair"
 
 # Design repair here sees new wiring only as wire load, and leaves short
 # nets into macro inputs over their slew limit, so their drivers are sized
-# up one step
+# up one step. It also reads a detoured net by the span of its pins: on the
+# first trial build of release 1.1 an xnor2_1 drove 182 fF of extracted
+# wire between two cells 193 um apart, at 2.63 ns against 2.51 ns. A
+# standard-cell driver that still reads over its limit on extracted wire
+# therefore gets a buffer beside it.
 set sized_drivers 0
+set driver_buffers 0
+set repaired_nets {}
 foreach name [electrical_violators] {
     set pin [get_pins $name]
-    if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set net [get_nets -of_objects $pin]
+    if {[get_full_name $net] in $repaired_nets} continue
+    lappend repaired_nets [get_full_name $net]
+    set macro_load [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
         set cell [get_cells -of_objects $driver]
         set master [get_property $cell ref_name]
-        if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} continue
-        set stronger [get_lib_cells -quiet */$stem[expr {$drive * 2}]]
-        if {$stronger eq ""} continue
-        replace_cell $cell [get_name [lindex $stronger 0]]
-        incr sized_drivers
+        if {$macro_load} {
+            if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} continue
+            set stronger [get_lib_cells -quiet */$stem[expr {$drive * 2}]]
+            if {$stronger eq ""} continue
+            replace_cell $cell [get_name [lindex $stronger 0]]
+            incr sized_drivers
+        } elseif {[string match sg13g2_* $master] && ![string match sg13g2_IOPad* $master]} {
+            lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [microns $x] [microns $y]] \
+                -buffer_name slew_buffer
+            puts "eco: [get_full_name $driver] at [get_property $driver slew_max] ns gets a buffer beside it"
+            incr driver_buffers
+        }
     }
 }
-puts "eco: $sized_drivers macro input drivers sized up"
+puts "eco: $sized_drivers macro input drivers sized up, $driver_buffers drivers buffered"
 elapsed "macro input drivers"
 
 # Timing is repaired only where it is short after the design repair. In run
