@@ -96,7 +96,10 @@ proc electrical_violators {} {
 # latch that the tree script hangs on an upper tree net can lie 500 um from
 # its driver, and in run 008 one enable read 176 ps there and 258 ps at the
 # slow corner. Enables over 0.2 ns at the slow corner get a buffer of their
-# own beside the driver, which also takes the long branch off the tree net.
+# own halfway between the driver and the latch, which takes the long branch
+# off the tree net and splits its wire. Beside the driver the buffer still
+# drove the whole branch, and on the first trial build of release 1.1 the
+# enable read 152 ps.
 proc slow_latch_enables {} {
     set pins {}
     foreach pin [get_pins -quiet scan_lockup_*/GATE_N] {
@@ -203,11 +206,15 @@ global_route -start_incremental
 foreach pin $slow_latch_enables {
     set net [get_nets -of_objects $pin]
     set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-    lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+    set slew [get_property $pin slew_max]
+    lassign [[sta::sta_to_db_inst $driver] getLocation] driver_x driver_y
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] latch_x latch_y
+    set x [expr {($driver_x + $latch_x) / 2}]
+    set y [expr {($driver_y + $latch_y) / 2}]
     set latch [get_name [get_cells -of_objects $pin]]
     insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pin \
         -location [list [microns $x] [microns $y]] -buffer_name ${latch}_enable -net_name ${latch}_enable
-    puts "eco: [get_full_name $pin] at [get_property $pin slew_max] ns gets a buffer beside [get_full_name $driver]"
+    puts "eco: [get_full_name $pin] at $slew ns gets a buffer halfway from [get_full_name $driver]"
 }
 
 # Global routing reads some long nets faster than extraction, so a few
