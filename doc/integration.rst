@@ -585,6 +585,76 @@ outside both scan and BIST, and the first two stand as the open row
 * the inputs tied to a constant in functional use, and the functional side of
   the port switch inside each macro.
 
+6.7 Production test with layout delays
+--------------------------------------
+
+``make test-sdf`` repeats the sequences of sections 6.3, 6.5 and 6.6 on the
+final netlist with the delays of the extracted layout. OpenSTA writes one SDF
+for each of the slow and fast corners from the cell, pad and SRAM Liberty
+that sign-off times with, the final netlist, the parasitics that the final
+stage extracts and the ``tap`` mode constraints. The sign-off timing reads
+parasitics from the same extraction. Icarus Verilog then simulates the kit's
+cell, pad and SRAM models with their specify blocks and the SDF annotated.
+The slow corner runs on the late delays and the fast corner on the early
+ones. The SDF does not depend on the mode, since the delay calculation leaves
+case analysis out. The ``tap``, ``shift`` and clock-only constraints gave the
+same file, byte for byte.
+
+At the slow corner the tester inputs change at the late end of their window
+(16 ns after the rising edge of ``clk``, 12 ns for the scan enable, 45 ns
+after the falling edge of ``tck``), and at the fast corner at the early end
+(on the edge itself, 4 ns after it for the scan enable), so that the slow run
+stresses setup and the fast run hold. Outputs are strobed where their window
+opens, 24 ns after the rising edge of ``clk`` for the scan outputs and 55 ns
+after the falling edge of ``tck`` for ``tdo``. They must keep that value up
+to the next edge, where the tester of section 3.5 strobes ``tdo``. A wrong
+value, an x or z at a strobe or a change inside the window fails a run.
+
+The three runs at each corner are listed below.
+
+=====  ===================  =============================================  ==========================================
+Run    Clocks               Sequence                                       Passes when
+=====  ===================  =============================================  ==========================================
+scan   ``clk`` 40 ns        test entry, flush of all eight chains,         every strobed bit is the one driven, every
+                            ``rst_n`` pulse between load and unload, one   cell unloads its reset value, and the
+                            capture                                        capture equals the zero-delay capture of
+                                                                           the netlist before layout
+bist   ``clk`` 8.51 ns,     BIST_START, polls of BIST_RESULT up to 170 us  BIST_RESULT reads 0000001 at 180 us
+       ``tck`` 100 ns       and the read at 180 us
+tap    ``clk`` 8.51 ns,     IDCODE, BYPASS, the 12 codes without an        every check of section 6.5
+       ``tck`` 100 ns       instruction, both TAP resets, BIST_START and
+                            BIST_RESULT while the BIST runs
+=====  ===================  =============================================  ==========================================
+
+What the simulation takes from the SDF is given below.
+
+==========================================  ==================================================================
+Item                                        In the simulation
+==========================================  ==================================================================
+cell delays                                 annotated, the state-dependent arcs of a cell folded into one
+                                            delay per input and output, the largest at the slow corner and
+                                            the smallest at the fast corner
+wire delays                                 annotated at each load pin, except 34 SRAM BIST inputs whose net
+                                            also reaches another pin of the same macro
+input and output pads                       annotated (``pad`` to ``p2c``, ``c2p`` to ``pad``)
+``tdo`` pad enable                          not annotated, since the kit's pad model has no path from
+                                            ``c2p_en``, so ``tdo`` turns on and off without the pad's 3.6 ns
+board side of each pad                      left out, since the testbench drives and strobes the chip pins
+SRAM read access                            annotated from ``A_CLK`` and ``B_CLK``, and the same delay from
+                                            the BIST clocks, which the SRAM Liberty does not time. Icarus
+                                            gives all bits of a read bus the delay of its LSB's edge.
+setup, hold, recovery, removal and width    not evaluated, since Icarus 13 parses timing checks and ignores
+checks of cells and SRAMs                   them
+on-chip variation                           not applied
+==========================================  ==================================================================
+
+Note that without timing checks a setup or hold violation is seen only where
+it changes a strobed value. The runs prove the tester's sequences at the chip
+pins with the layout's delays, and the sign-off timing of section 3.2 remains
+the proof of every path.
+
+{{SDF_RESULTS}}
+
 7 Hand-off views
 ================
 
@@ -607,37 +677,176 @@ File                            Content
 ``shrikebill_fast.spef``        parasitics, kit's nominal rules with capacitance 12% down
 ``shrikebill_MODE.sdc``         flat constraints of each mode (func, bist, tap, shift, capture)
 ``pad_list.rst``                the pad list of section 2.1 and the supply pads of section 2.2
+``spare_list.rst``              the spare cells and revision ties of section 8
 ``scan_chains.txt``             the chain description of section 6.4
 ``manifest.json``               the commit, and each file's kind, corner or mode, size and SHA-256
 ==============================  ==========================================================================
 
 The fill covers Activ, GatPoly and Metal2 to Metal5, drawn in tiles by
 ``flow/fill.py``, and then Metal1 to TopMetal2 by the kit's filler script.
-The timing models and the flat constraints are made with the kit's cell and
-pad Liberty. The kit gives the fast SRAM views at -55 C only, so the fast
-timing model combines cells and pads at -40 C with SRAMs at -55 C.
+The power netlist keeps the decap cells, which hold devices, and both
+netlists leave out the plain filler cells, which hold none. The mode
+constraints are written flat by ``write_sdc`` from a session that read the
+mode file on the final netlist, so the shared clock, I/O and switch files
+and the sign-off helpers that the mode files source are resolved, and every
+object is named. A views session stops when its SPEF or constraints raise a
+reader warning against the final database, because such a view would name
+objects that the layout does not hold.
+
+The manifest records the commit that the checkout holds when ``make handoff``
+runs, and marks it as dirty when the checkout has uncommitted changes. This is
+the commit of the layout only when no commit was made after the build.
+{{MANIFEST}}
+
+7.1 Timing models
+-----------------
+
+The timing models and the flat constraints are made with the cell Liberty of
+the ORFS platform, which sign-off times with, and with the kit's pad and SRAM
+Liberty. The kit gives the fast SRAM views at -55 C only, so the fast timing
+model combines cells and pads at -40 C with SRAMs at -55 C.
 
 Each timing model is written in a session that loads only its own corner,
 because a session with several corners gives every model the slow corner's
 clock-to-output. The models describe the functional mode. They are written
-from its constraints without the board driver, which the model would
-otherwise add to every arc from an input. The mode constraints are written
-flat by ``write_sdc`` from a session that read the mode file on the final
-netlist, so the shared clock, I/O and switch files and the sign-off helpers
-that the mode files source are resolved, and every object is named. A views
-session stops when its SPEF or constraints raise a reader warning against the
-final database, because such a view would name objects that the layout does
-not hold. Both netlists leave out the filler cells, which hold no devices.
+from its flat constraints with the changes listed below, because a Liberty
+cell cannot hold what the flat constraints say there.
 
-The manifest records the commit that the checkout holds when ``make handoff``
-runs, and marks it as dirty when the checkout has uncommitted changes. This is
-the commit of the layout only when no commit was made after the build. The
-views of run 010 were gathered at commit d98658a with a clean checkout, and
-were not read back by any tool. Their manifest is quoted in the run record of
-run 010.
+==============================  ==========================================  ==========================================
+Constraint                      In the model                                Reason
+==============================  ==========================================  ==========================================
+board driver of every input     left out                                    the model would add it to every arc from
+                                                                            the input
+generated clock ``dac_clk``     removed, and the ``dac_data`` budgets       a generated clock on an output port gives
+                                taken on ``adc_clk``                        that port an arc against itself
+scan-input bounds of            false paths                                 the bound ignores clock latency, which the
+``adc_data[0]`` to                                                          model folds into every check, and scan
+``adc_data[7]`` (40 ns)                                                     enable is off outside test mode
+5% on-chip variation            not held                                    a model holds no derates
+==============================  ==========================================  ==========================================
 
-8 Left to chip integration
-==========================
+The model gives ``dac_data`` a clock-to-output arc on each edge of
+``adc_clk``. It gives ``dac_clk`` one positive unate arc from ``adc_clk``,
+which takes its rise from the model's rising-edge arc and its fall from the
+falling-edge arc, so a generated clock on ``dac_clk`` at the integrator's
+level takes the forwarded clock's latency through the view. Each output
+arc keeps the latest output time only, so output hold read from a view is
+optimistic. On run 010 at the slow corner it is 1.47 ns optimistic for
+``tdo`` and up to 0.19 ns for ``dac_data``. Output hold, the 5% derates at
+the ports and the scan-input bounds must therefore be timed on the flat
+netlist with its SPEF and the mode constraints.
+
+7.2 Reading the views back
+--------------------------
+
+``make check-handoff`` reads the hand-off folder with OpenSTA and KLayout as
+an integrator would, and compares the result with the sign-off report of the
+same build. It runs after ``make handoff`` and after the sign-off command has
+written its report. Each timing session loads one corner only. The check
+fails on any figure outside its tolerance, on any reader warning from a view,
+and on a missing view, report, figure or result.
+
+The netlist is timed flat with the SPEF of the corner and the SDC of each
+mode, at the slow and the fast corner, with the Liberty of section 7.1.
+Clocks are propagated, the analysis is on-chip variation with the 5% derates
+of the constraints, and recovery, removal and clock gating checks are on, as
+in sign-off.
+
+Each timing view is then read as the only cell of a notional top, with the
+functional clocks and port budgets, including the generated ``dac_clk`` on
+its port. Every port is compared with the flat netlist under the changes of
+section 7.1, with an ideal input edge and no derates. The checks and their
+tolerances are listed below.
+
+=====================================  ======================================  ======================
+Check                                  Compared with                           Tolerance
+=====================================  ======================================  ======================
+Worst setup and hold slack, flat,      ``setup_slack`` and ``hold_slack`` of   5 ps
+every mode, slow and fast              the sign-off report
+Input setup and hold slack of each     flat netlist, func mode                 10 ps
+port budget, timing view
+Output setup slack and latest output   flat netlist, func mode                 2% of the output time,
+time of each port, timing view                                                 at least 10 ps
+Latest output time, fast view          slow view                               at most 0.7 of it
+LEF pin shapes                         GDS metal of the layer, label of the    exact
+                                       pin's name on its label purpose
+LEF macro size                         GDS top cell box from the origin        1 nm
+Pin names                              both netlists and the three views       exact
+=====================================  ======================================  ======================
+
+Output hold and the earliest output time are printed for every output and
+marked as not held, because the view keeps the latest output time only. The
+result line counts them (56 figures on two corners). Each output time is a
+table over the load, built from the first delay arc of the output pad. The latest path to ``tdo`` runs through the enable of its
+tristate pad, which puts the view about 1% of the output time off, and the
+output tolerance covers this twice over. At the fast corner the flat output
+times are about 0.4 of the slow ones, so a fast view above 0.7 carries slow
+delays.
+
+With ``SIGNOFF_REPORT=none`` the check leaves out the comparison with the
+sign-off report and runs everything else, and it says so in its first line
+and its result line. The sign-off command runs it this way for its own
+faults in the hand-off views, because it writes its report only when it
+ends.
+
+{{HANDOFF_RESULTS}}
+
+8 Spare cells and metal revisions
+=================================
+
+Spare gates for a metal-only change stand in clusters over the whole L.
+Every cluster holds the same cells, listed below with the role that names
+each instance (``spare_NN_ROLE``).
+
+{{SPARE_CONTENTS}}
+
+Every input is tied low by the cluster's own three ``sg13g2_tielo`` cells,
+so the flop is held in reset with its clock low, and no output is loaded.
+The ``sg13g2_tiehi`` cell is unloaded and serves as a logic 1 for a change.
+The clusters are fixed in place, outside the scan chains and the clock
+trees, and timing repair leaves them alone. A change that takes a spare
+breaks its tie connections and joins its pins to the new nets on the
+metal layers. The clusters stand on a 200 um grid, moved where a macro is
+in the way, with more clusters where a row would be over 300 um from the
+nearest one (specification, section 8.5). Their places in the layout of run
+011 are listed below, as the lower-left corner of each cluster in die
+coordinates. The table is generated text: ``scripts/spare_table.tcl``
+writes it from the final database into ``spare_list.rst`` of the hand-off
+folder.
+
+{{SPARE_PLACES}}
+
+The version field of the IDCODE (bits 31 to 28) comes from the four pairs
+of tie cells below, each placed beside the TAP logic that captures its bit.
+Release 1.1 reads version 2. To change a bit in a later revision, its net
+is moved from the pin of the cell that drives it to the pin of its twin, on
+Metal1 and the vias and wires above, and the twin that was used is left
+unloaded. No base layer changes.
+
+{{REVISION_TIES}}
+
+9 Decoupling
+============
+
+Every gap in the rows that is at least four sites wide holds decap cells
+(``sg13g2_decap_8`` and ``sg13g2_decap_4``), and only the narrower rest
+holds plain fill. They are placed before detailed routing, so the router
+sees their Metal1. After routing, an edit that needs the fill out puts
+each decap cell back only in its own place, and plain fill into any other
+gap, because a decap cell in a new place could meet a routed Metal1 wire.
+The figures of run 011 are listed below.
+
+{{DECAP_TABLE}}
+
+The capacitance of each cell is the small-signal capacitance between VDD
+and VSS at its supply, from an AC analysis of the kit's cell netlist with
+the kit's transistor models (``make decap-figures``), since the kit gives no
+figure. The layout adds about 1 to 2 fF a cell of wiring capacitance that
+the netlist leaves out. The leakage is the kit's Liberty figure, which the
+sign-off power figure includes.
+
+10 Left to chip integration
+===========================
 
 The block owner hands over the layout, views and test description above. The
 following items are left to chip integration:

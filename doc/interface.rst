@@ -261,13 +261,14 @@ Bits   Field         Value   Note
 0      marker        1       fixed by IEEE 1149.1
 =====  ============  ======  ==================================
 
-Each version bit is set by one tie cell in a wrapper placed next to the TAP,
-and a tie cell of the other value is placed beside it with its output
-unconnected. Both kinds of tie cell are drawn in the base layers, Cont and
-Metal1 alone, and their output pins are on Metal1. A later revision therefore
-changes a bit by moving its net to the pin of the other cell. That change is
-made in Metal1, and in Via1 and Metal2 where the route reaches the pin from
-above, and leaves Cont and every layer below it as they are.
+Each version bit is driven by one tie cell in the wrapper ``revision_ties``,
+placed next to the TAP logic that captures the bit, and a tie cell of the
+other value stands beside it with its output unconnected. The output pins of
+both tie cells are on Metal1. A later revision changes a bit by moving its
+net to the pin of the other cell, which takes Metal1, and Via1 and Metal2
+where the route reaches the pin from above, and leaves Cont and every layer
+below it as they are. The version then changes in the IDCODE alone, and
+the chip's function does not.
 
 5.3 BIST_RESULT
 ---------------

@@ -925,6 +925,54 @@ the band reach 790 um, and the correlator pair with its channel takes 388 um
 below the north edge, which leaves 282 um in the west arm between the second
 row and ``corr_even``. ``mag_store`` takes the east end of the second row.
 
+8.5 Spare cells and revision ties
+---------------------------------
+
+Clusters of spare gates allow a logic change to be made with the metal and
+via masks alone. Each cluster is one run of cells in a row, 52.8 um long,
+and holds the cells listed below.
+
+=======================  =====  ======================================
+Cell                     Count  Use
+=======================  =====  ======================================
+``sg13g2_inv_2``         2      inverter
+``sg13g2_nand2_2``       2      two-input NAND
+``sg13g2_nor2_2``        2      two-input NOR
+``sg13g2_a21oi_2``       1      AND-OR-invert
+``sg13g2_mux2_2``        1      two-input multiplexer
+``sg13g2_buf_4``         1      buffer for a long new net
+``sg13g2_sdfrbpq_1``     1      scan flop with reset
+``sg13g2_tielo``         3      holds every input above at 0
+``sg13g2_tiehi``         1      spare logic 1, unloaded
+=======================  =====  ======================================
+
+Every input is tied low through the cluster's own tie cells, at most eight
+inputs to a tie, so the flop is held in reset with its clock low, and no
+output is loaded. The clusters are placed and fixed before global
+placement. They are left out of the scan chains and the clock trees, and
+timing repair and buffering leave them alone. Their names give the cluster
+and the cell's role, for example ``spare_07_nand2_1``.
+
+The clusters stand on a 200 um grid over the core. A grid point that falls
+on a macro or its halo moves to the nearest free place within a third of
+the pitch, or is left empty, and a second pass adds a cluster wherever a
+row stays more than 300 um from every cluster, which happens beside the
+macros and the core edge. An ECO net then runs at most 300 um to a spare
+gate, about 60 fF of Metal2 to Metal5 wire, which a spare buffer drives in
+about 0.15 ns at the slow corner (estimate). The grid gives about 1% of the
+cell area, a common share for a block that may need metal fixes. The
+figures of run 011 are listed below.
+
+{{SPARE_TABLE}}
+
+The IDCODE version field (interface specification, JTAG section) comes from
+four pairs of tie cells in ``u_core.u_jtag_tap.u_revision``. For each bit
+the tie cell of the selected value drives the TAP, and the cell of the
+other value stands unloaded beside it in the same row. Both are fixed next
+to the bit's load before legal placement. A later revision changes a bit
+by moving its net from one cell to its twin on Metal1, so the front-end
+masks stay as they are.
+
 9 Power grid
 ============
 
@@ -1019,6 +1067,14 @@ The last two add the bus as a TopMetal1 loop alone and feed it at the pads,
 which the sign-off check cannot do, so they are estimates. At 1.25 times the
 workload the worst drop is 0.71% by sign-off and 0.75% with the bus, against
 2%, so the 5 um straps at a 100 um pitch stand.
+
+9.3 Decoupling
+--------------
+
+Decap cells fill every gap in the rows that takes one, so the rails carry
+on-die capacitance wherever there is no logic. With the 62 mW of the
+workload at 1.2 V the core draws about 47 mA on average, and the clock edges
+draw its charge in bursts. {{DECAP_SPEC}}
 
 10 Budgets
 ==========

@@ -125,9 +125,15 @@ The flow:
     make handoff        # GDS, LEF, Liberty, netlists, SPEF and SDC with a manifest
     make signoff        # everything above, the signoff command and the own checks
     make test-final     # scan, TAP and memory BIST simulations of the final netlist
+    make test-sdf       # the same with the layout's delays at the slow and fast corner
+    make check-handoff  # hand-off views read back against sign-off and the layout
     make acceptance     # reference model against the specification, seeds 1 to 32
     make bench-random   # testbench with assertions from random initial states
-    make check-floorplan check-scan reset-xcheck check-top-layer check-skew
+    make decap-figures  # capacitance and leakage of the kit's decap cells
+    make check-floorplan check-scan reset-xcheck check-top-layer check-skew check-scan-enable
+
+An own check runs on the built files as they stand, without remaking a
+stage, with `CHECK_ONLY=1`; the sign-off command's planted faults use this.
 
 `build/` is a link to a folder outside the checkout; every result is rebuilt
 from committed files.
