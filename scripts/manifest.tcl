@@ -47,6 +47,7 @@ foreach path [lsort [glob -nocomplain -type f -directory $folder *]] {
         {^shrikebill_pg\.v$}                { set kind netlist_with_supplies }
         {^shrikebill_(\w+)\.sdc$}           { set kind sdc; set mode [lindex $match 1] }
         {^pad_list\.rst$}                   { set kind pad_list }
+        {^spare_list\.rst$}                 { set kind spare_list }
         {^scan_chains\.txt$}                { set kind scan_chains }
         default { error "manifest: no kind for $name" }
     }
