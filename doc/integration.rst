@@ -431,14 +431,13 @@ flops on before their reset values are unloaded.
 ---------------
 
 The chain tables below are generated text. ``scripts/scan_chains.tcl`` traced
-the chains of the final database of run 010 at commit d98658a, and
+the chains of the final database of run 011, built at commit f66cbf4, and
 ``scripts/chain_table.tcl`` turned its description into these tables, which are
 pasted here unchanged. The full description, with every flop in chain order, is
-``scan_chains.txt`` in the hand-off folder. The chains match those traced from
-the scan stage of the same run flop for flop. On the final netlist of that run
-the scan simulation of ``make test-final`` shifted every chain with these cycle
-counts, and its capture matched that of the scanned netlist (production-test
-record, section 2.8).
+``scan_chains.txt`` in the hand-off folder. The spare flops of section 8 are
+in no chain. On the final netlist of that run the scan simulations of ``make
+test-final`` and ``make test-sdf`` shifted every chain with these cycle
+counts, and their captures matched that of the scanned netlist.
 
 The chains and the clock trees that each one crosses, in order from the scan
 input, are listed below.
@@ -450,7 +449,7 @@ Chain  Scan in          Scan out         Flops  Cycles  Head edge  Lockups  Tree
 1      ``adc_data[1]``  ``dac_data[1]``  498    498     rising     1        tck, clk
 2      ``adc_data[2]``  ``dac_data[2]``  498    498     rising     4        tck, clk, ring_clk, clk, adc_clk
 3      ``adc_data[3]``  ``dac_data[3]``  498    497     falling    2        adc_clk, clk, ring_clk
-4      ``adc_data[4]``  ``dac_data[4]``  498    497     falling    1        adc_clk, clk
+4      ``adc_data[4]``  ``dac_data[4]``  498    497     falling    2        adc_clk, clk, ring_clk
 5      ``adc_data[5]``  ``dac_data[5]``  498    497     falling    1        adc_clk, clk
 6      ``adc_data[6]``  ``dac_data[6]``  497    496     falling    1        adc_clk, clk
 7      ``adc_data[7]``  ``dac_data[7]``  497    497     rising     0        clk
@@ -458,18 +457,18 @@ Chain  Scan in          Scan out         Flops  Cycles  Head edge  Lockups  Tree
 
 The head and tail flops of each chain are listed below.
 
-=====  ============================================================  ===========================================================
-Chain  Head flop (next to scan in)                                   Tail flop (next to scan out)
-=====  ============================================================  ===========================================================
-0      ``u_core.u_jtag_tap.tdo$_DFF_NN0_``                           ``u_core.u_coeff_bank.taps[5].coef[26]$_DFF_PN0_``
-1      ``u_core.u_jtag_tap.u_result_sync.first_stage[6]$_DFF_PN0_``  ``u_core.u_lane[0].u_filter_lane.product_qi[18]$_DFF_PN0_``
-2      ``u_core.u_jtag_tap.bist_start_toggle$_DFFE_PN0P_``           ``u_core.u_test_ctrl.u_adc_reset.second_stage$_DFF_PN0_``
-3      ``u_core.u_conv_if.capture_q[4]$_DFF_NN0_``                   ``u_core.u_reg_ring.u_ring_shifter.frame[24]$_DFFE_PN0N_``
-4      ``u_core.u_conv_if.capture_q[7]$_DFF_NN0_``                   ``u_core.u_path_estimator.mag_old[24]$_DFF_PN0_``
-5      ``u_core.u_conv_if.capture_q[11]$_DFF_NN0_``                  ``u_core.u_path_estimator.slot_phase[32]$_DFF_PN0_``
-6      ``u_core.u_conv_if.u_ddr_launch.fall_launch[8]$_DFF_NN0_``    ``u_core.u_path_estimator.bank_sum[60]$_DFFE_PN0P_``
-7      ``u_core.u_path_estimator.bank_sum[63]$_DFFE_PN0P_``          ``u_core.u_tap_selector.entry_rank[30]$_DFFE_PN1P_``
-=====  ============================================================  ===========================================================
+=====  =============================================================  ==============================================================
+Chain  Head flop (next to scan in)                                    Tail flop (next to scan out)
+=====  =============================================================  ==============================================================
+0      ``u_core.u_jtag_tap.tdo_en$_DFF_NN0_``                         ``u_core.u_coeff_bank.taps[2].coef[27]$_DFF_PN0_``
+1      ``u_core.u_jtag_tap.u_result_sync.q[4]$_DFF_PN0_``             ``u_core.u_lane[0].u_filter_lane.product_qi[13]$_DFF_PN0_``
+2      ``u_core.u_test_ctrl.u_tck_chip_reset.first_stage$_DFF_PN0_``  ``u_core.u_test_ctrl.u_adc_reset.second_stage$_DFF_PN0_``
+3      ``u_core.u_conv_if.capture_q[8]$_DFF_NN0_``                    ``u_core.u_reg_ring.u_ring_shifter.frame[15]$_DFFE_PN0P_``
+4      ``u_core.u_conv_if.capture_q[10]$_DFF_NN0_``                   ``u_core.u_reg_ring.u_ring_shifter.frame[16]$_DFFE_PN0P_``
+5      ``u_core.u_conv_if.capture_q[11]$_DFF_NN0_``                   ``u_core.u_lane[0].u_filter_lane.lane_echo_i[31]$_DFFE_PN0P_``
+6      ``u_core.u_conv_if.u_ddr_launch.fall_launch[11]$_DFF_NN0_``    ``u_core.u_mbist.capture_even[25]$_DFF_PN0_``
+7      ``u_core.u_mbist.check_bank[1]$_DFF_PN0_``                     ``u_core.u_tap_selector.entry_mag[228]$_DFFE_PN0P_``
+=====  =============================================================  ==============================================================
 
 The lockup latches, the flops of the chain between which each one sits and
 the trees on either side are listed below.
@@ -477,17 +476,18 @@ the trees on either side are listed below.
 =====  ===================  =============  =======================
 Chain  Lockup latch         Between flops  Trees
 =====  ===================  =============  =======================
-0      ``scan_lockup_0_0``  49 to 50       ``tck`` to ``clk``
-1      ``scan_lockup_1_0``  9 to 10        ``tck`` to ``clk``
-2      ``scan_lockup_2_0``  4 to 5         ``tck`` to ``clk``
-2      ``scan_lockup_2_1``  242 to 243     ``clk`` to ``ring_clk``
-2      ``scan_lockup_2_2``  257 to 258     ``ring_clk`` to ``clk``
+0      ``scan_lockup_0_0``  52 to 53       ``tck`` to ``clk``
+1      ``scan_lockup_1_0``  7 to 8         ``tck`` to ``clk``
+2      ``scan_lockup_2_0``  3 to 4         ``tck`` to ``clk``
+2      ``scan_lockup_2_1``  239 to 240     ``clk`` to ``ring_clk``
+2      ``scan_lockup_2_2``  260 to 261     ``ring_clk`` to ``clk``
 2      ``scan_lockup_2_3``  495 to 496     ``clk`` to ``adc_clk``
-3      ``scan_lockup_3_0``  61 to 62       ``adc_clk`` to ``clk``
-3      ``scan_lockup_3_1``  472 to 473     ``clk`` to ``ring_clk``
-4      ``scan_lockup_4_0``  97 to 98       ``adc_clk`` to ``clk``
-5      ``scan_lockup_5_0``  99 to 100      ``adc_clk`` to ``clk``
-6      ``scan_lockup_6_0``  41 to 42       ``adc_clk`` to ``clk``
+3      ``scan_lockup_3_0``  116 to 117     ``adc_clk`` to ``clk``
+3      ``scan_lockup_3_1``  479 to 480     ``clk`` to ``ring_clk``
+4      ``scan_lockup_4_0``  69 to 70       ``adc_clk`` to ``clk``
+4      ``scan_lockup_4_1``  496 to 497     ``clk`` to ``ring_clk``
+5      ``scan_lockup_5_0``  57 to 58       ``adc_clk`` to ``clk``
+6      ``scan_lockup_6_0``  56 to 57       ``adc_clk`` to ``clk``
 =====  ===================  =============  =======================
 
 6.5 TAP
@@ -798,7 +798,19 @@ Spare gates for a metal-only change stand in clusters over the whole L.
 Every cluster holds the same cells, listed below with the role that names
 each instance (``spare_NN_ROLE``).
 
-{{SPARE_CONTENTS}}
+====================  =====  ========================================
+Cell                  Count  Instances
+====================  =====  ========================================
+``sg13g2_a21oi_2``    1      ``aoi21``
+``sg13g2_buf_4``      1      ``buf``
+``sg13g2_inv_2``      2      ``inv_0``, ``inv_1``
+``sg13g2_mux2_2``     1      ``mux2``
+``sg13g2_nand2_2``    2      ``nand2_0``, ``nand2_1``
+``sg13g2_nor2_2``     2      ``nor2_0``, ``nor2_1``
+``sg13g2_sdfrbpq_1``  1      ``flop``
+``sg13g2_tiehi``      1      ``tie_high``
+``sg13g2_tielo``      3      ``tie_low0``, ``tie_low1``, ``tie_low2``
+====================  =====  ========================================
 
 Every input is tied low by the cluster's own three ``sg13g2_tielo`` cells,
 so the flop is held in reset with its clock low, and no output is loaded.
@@ -814,7 +826,45 @@ coordinates. The table is generated text: ``scripts/spare_table.tcl``
 writes it from the final database into ``spare_list.rst`` of the hand-off
 folder.
 
-{{SPARE_PLACES}}
+============  =======  =======  ==========
+Cluster       X (um)   Y (um)   Width (um)
+============  =======  =======  ==========
+``spare_00``  615.84   839.16   52.80
+``spare_01``  815.52   839.16   52.80
+``spare_02``  1015.68  839.16   52.80
+``spare_03``  1215.84  839.16   52.80
+``spare_04``  1415.52  839.16   52.80
+``spare_05``  1615.68  839.16   52.80
+``spare_06``  1815.84  839.16   52.80
+``spare_07``  615.84   1039.50  52.80
+``spare_08``  815.52   1039.50  52.80
+``spare_09``  1015.68  1039.50  52.80
+``spare_10``  1215.84  1039.50  52.80
+``spare_11``  1415.52  1039.50  52.80
+``spare_12``  1615.68  1039.50  52.80
+``spare_13``  1815.84  1039.50  52.80
+``spare_14``  1247.52  1239.84  52.80
+``spare_15``  1415.52  1239.84  52.80
+``spare_16``  615.84   1440.18  52.80
+``spare_17``  815.52   1440.18  52.80
+``spare_18``  1015.68  1440.18  52.80
+``spare_19``  1215.84  1440.18  52.80
+``spare_20``  1415.52  1440.18  52.80
+``spare_21``  1615.68  1440.18  52.80
+``spare_22``  1815.84  1440.18  52.80
+``spare_23``  615.84   1587.60  52.80
+``spare_24``  815.52   1587.60  52.80
+``spare_25``  1015.68  1587.60  52.80
+``spare_26``  1215.84  1640.52  52.80
+``spare_27``  1415.52  1640.52  52.80
+``spare_28``  615.84   1837.08  52.80
+``spare_29``  815.52   1837.08  52.80
+``spare_30``  1015.68  1837.08  52.80
+``spare_31``  1215.84  1837.08  52.80
+``spare_32``  1415.52  1837.08  52.80
+``spare_33``  1946.88  782.46   52.80
+``spare_34``  1945.92  1323.00  52.80
+============  =======  =======  ==========
 
 The version field of the IDCODE (bits 31 to 28) comes from the four pairs
 of tie cells below, each placed beside the TAP logic that captures its bit.
@@ -823,7 +873,20 @@ is moved from the pin of the cell that drives it to the pin of its twin, on
 Metal1 and the vias and wires above, and the twin that was used is left
 unloaded. No base layer changes.
 
-{{REVISION_TIES}}
+The pairs in the layout of run 011 are listed below, from the same table.
+
+==========  ============================================  ================  ==============  =======  ======
+IDCODE bit  Instance                                      Cell              Use             X (um)   Y (um)
+==========  ============================================  ================  ==============  =======  ======
+28          ``u_core.u_jtag_tap.u_revision.u_bit0_high``  ``sg13g2_tiehi``  spare           1794.24  820.26
+28          ``u_core.u_jtag_tap.u_revision.u_bit0_low``   ``sg13g2_tielo``  drives the TAP  1792.32  820.26
+29          ``u_core.u_jtag_tap.u_revision.u_bit1_high``  ``sg13g2_tiehi``  drives the TAP  1795.68  816.48
+29          ``u_core.u_jtag_tap.u_revision.u_bit1_low``   ``sg13g2_tielo``  spare           1797.60  816.48
+30          ``u_core.u_jtag_tap.u_revision.u_bit2_high``  ``sg13g2_tiehi``  spare           1788.48  812.70
+30          ``u_core.u_jtag_tap.u_revision.u_bit2_low``   ``sg13g2_tielo``  drives the TAP  1786.56  812.70
+31          ``u_core.u_jtag_tap.u_revision.u_bit3_high``  ``sg13g2_tiehi``  spare           1776.96  816.48
+31          ``u_core.u_jtag_tap.u_revision.u_bit3_low``   ``sg13g2_tielo``  drives the TAP  1775.04  816.48
+==========  ============================================  ================  ==============  =======  ======
 
 9 Decoupling
 ============
@@ -836,7 +899,20 @@ each decap cell back only in its own place, and plain fill into any other
 gap, because a decap cell in a new place could meet a routed Metal1 wire.
 The figures of run 011 are listed below.
 
-{{DECAP_TABLE}}
+=================  ======  ===========  =================  =================
+Cell               Cells   Area (um2)   Capacitance (pF)   Leakage (uW)
+=================  ======  ===========  =================  =================
+``sg13g2_decap_8`` 25,915  329,141      919 (35.47 fF)     20.5 (0.791 nW)
+``sg13g2_decap_4`` 8,180   59,367       147 (17.92 fF)     3.2 (0.396 nW)
+Total              34,095  388,508      1,066              23.7
+=================  ======  ===========  =================  =================
+
+The figures are at the typical corner, with each cell's own figure in
+brackets. At the slow corner the decap cells add 1,015 pF and 5.9 uW, and at
+the fast corner 1,108 pF and 88.1 uW. Plain fill takes the 22,395 gaps too
+narrow for a decap cell (60,336 um2). Detailed routing saw 34,116 decap
+cells, and the ECO of run 011 left out 20 of them, whose places its 14 new
+cells took.
 
 The capacitance of each cell is the small-signal capacitance between VDD
 and VSS at its supply, from an AC analysis of the kit's cell netlist with

@@ -963,7 +963,15 @@ about 0.15 ns at the slow corner (estimate). The grid gives about 1% of the
 cell area, a common share for a block that may need metal fixes. The
 figures of run 011 are listed below.
 
-{{SPARE_TABLE}}
+=================================  ==========================  =================================
+Quantity                           Run 011                     Rule
+=================================  ==========================  =================================
+Clusters on the grid               33                          200 um pitch, a third of it to move
+Clusters added beside macros       2                           rows over 300 um from a cluster
+Spare cells                        490 (14 a cluster)
+Spare cell area                    6,985 um2                   1.16% of the placed cell area
+Farthest row point from a cluster  290 um (trial build)        300 um
+=================================  ==========================  =================================
 
 The IDCODE version field (interface specification, JTAG section) comes from
 four pairs of tie cells in ``u_core.u_jtag_tap.u_revision``. For each bit
@@ -1074,7 +1082,11 @@ workload the worst drop is 0.71% by sign-off and 0.75% with the bus, against
 Decap cells fill every gap in the rows that takes one, so the rails carry
 on-die capacitance wherever there is no logic. With the 62 mW of the
 workload at 1.2 V the core draws about 47 mA on average, and the clock edges
-draw its charge in bursts. {{DECAP_SPEC}}
+draw its charge in bursts. The 34,095 decap cells of run 011 hold about
+1.07 nF between VDD and VSS at the typical corner, an estimate from the
+cells' netlists and the kit's transistor models (``make decap-figures``),
+and add 23.7 uW of leakage there. The capacitance of the logic's own wells
+and gates comes on top and was not extracted.
 
 10 Budgets
 ==========
