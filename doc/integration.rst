@@ -653,7 +653,23 @@ it changes a strobed value. The runs prove the tester's sequences at the chip
 pins with the layout's delays, and the sign-off timing of section 3.2 remains
 the proof of every path.
 
-{{SDF_RESULTS}}
+The results on the final layout of run 011 are listed below.
+
+=====  ==============================================  ==============================================
+Run    Slow corner                                     Fast corner
+=====  ==============================================  ==============================================
+scan   pass, 8 chains flushed, 3,502 capture bits      pass, the same, with the scan enable driven
+       equal to the reference (498 unknown there),     4 ns after the edge
+       2,780 strobe windows held
+bist   pass, BIST_RESULT 0000001 at 181.2 us           pass, BIST_RESULT 0000001 at 181.2 us
+tap    pass, 24 checks                                 pass, 24 checks
+=====  ==============================================  ==============================================
+
+Inside ``make signoff`` of run 011, with three runs at a time beside the
+sign-off command, the seven runs took 168 s (reference) to 635 s each. On
+the layout of run 010 the fast scan run had failed with the scan enable on
+the clock edge (1,070 of 3,502 capture bits wrong), which gave the scan
+enable its own window (section 6.3, design review CR-26).
 
 7 Hand-off views
 ================
@@ -696,7 +712,8 @@ objects that the layout does not hold.
 The manifest records the commit that the checkout holds when ``make handoff``
 runs, and marks it as dirty when the checkout has uncommitted changes. This is
 the commit of the layout only when no commit was made after the build.
-{{MANIFEST}}
+The views of run 011 were gathered at commit efec5b3 with a clean checkout
+(manifest of 18 files), and were read back as section 7.2 describes.
 
 7.1 Timing models
 -----------------
@@ -789,7 +806,15 @@ and its result line. The sign-off command runs it this way for its own
 faults in the hand-off views, because it writes its report only when it
 ends.
 
-{{HANDOFF_RESULTS}}
+The hand-off folder of run 011 passed in 39 s with eight jobs, right after
+the sign-off command had written its report: every flat setup and hold
+slack of the ten mode and corner pairs equalled sign-off's to 0.0 ps, every
+port of both timing views was within its tolerance, and the layout checks
+passed.
+
+::
+
+   check-handoff: PASS (56 output hold and earliest figures not held, 39 s)
 
 8 Spare cells and metal revisions
 =================================

@@ -1,16 +1,16 @@
 name,figure,value
 shrikebill,bench_latency_ns,546.88
 shrikebill,bench_throughput_ksps,9142.8
-shrikebill,cell_area_um2,651475
+shrikebill,cell_area_um2,662675
 shrikebill,core_area_um2,2.12699e+06
 shrikebill,die_area_um2,5.59322e+06
-shrikebill,excepted_endpoints,1048
+shrikebill,excepted_endpoints,1060
 shrikebill,exceptions,36
-shrikebill,hold_slack_ns,0.044326
+shrikebill,hold_slack_ns,0.040702
 shrikebill,max_delays_ns,68
 shrikebill,period_ns,8.51
-shrikebill,power_mw,62.5449
-shrikebill,setup_slack_ns,0.039591
-shrikebill,synth_cells,46684
-shrikebill,timed_endpoints,61034
-shrikebill,wire_length_um,2.1187e+06
+shrikebill,power_mw,63.0381
+shrikebill,setup_slack_ns,0.080478
+shrikebill,synth_cells,47275
+shrikebill,timed_endpoints,61022
+shrikebill,wire_length_um,2.15112e+06
