@@ -31,4 +31,5 @@ Run    Commit    Stage reached      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  
 008    d6061d1   sign-off           +0.388     0.000       +0.073     0          0         640,683      ``008_release_attempt.rst``
 009    6105c88   clock trees        n/a        n/a         n/a        n/a        n/a       n/a          ``008_release_attempt.rst``
 010    d98658a   sign-off           +0.388     0.000       +0.044     0          0         640,681      ``010_release.rst``
+011    f66cbf4   sign-off           +0.120     0.000       +0.041     0          0         652,039      ``011_release.rst``
 =====  ========  =================  =========  ==========  =========  =========  ========  ===========  ===================================
