@@ -13,13 +13,15 @@ is built with 12 active taps and six SRAMs on a die of 2,365 um square, whose
 size is set by the converter pads along the notch. The ports and registers are
 defined in the Shrikebill-EC Interface Specification.
 
-This is release 1.0, the layout of run 010 at commit d98658a. Run 010 ran
-every stage and the sign-off command from an empty build and ended in
-SIGNOFF OPEN on one ``tool:`` item. The sign-off command counts the 38
-signal ports, which lie on TopMetal2 over the bond pads where the bond wires
-land, against the Metal5 routing limit. ``make check-top-layer`` found no
-signal wire or via above Metal5 in run 010's final database. Every other
-check of the sign-off command and every own check passed. Figures in these
+This is release 1.1, the layout of run 011, built from an empty build at
+commit f66cbf4 and handed off at commit efec5b3, which changes only the
+hand-off manifest. Run 011 ended in SIGNOFF OPEN on one ``tool:`` item. The
+sign-off command counts the 38 signal ports, which lie on TopMetal2 over the
+bond pads where the bond wires land, against the Metal5 routing limit.
+``make check-top-layer`` found no signal wire or via above Metal5 in run
+011's final database. Every other check of the sign-off command and every
+own check passed. Release 1.1 adds decoupling, spare cells and a
+metal-programmable IDCODE version (sections 8 and 9) to release 1.0. Figures in these
 notes name the run that measured them.
 
 2 Pads
@@ -35,7 +37,7 @@ side runs at the 1.2 V of VDD. The coordinates are the centers of the 70 um
 bond pads, with the origin at the lower-left corner of the die outline.
 
 The pad list below is generated text. ``scripts/pad_table.tcl`` writes it
-from the final database of run 010 at commit d98658a
+from the final database of run 011
 (``build/shrikebill/final/final.odb``), and ``make handoff`` writes the same
 table into the hand-off folder. It is pasted here unchanged.
 
@@ -133,8 +135,8 @@ Each converter bus has an IOVSS pad at one end of its group and an IOVDD pad
 at the other. The VDD and VSS pads of the north and east rows sit beside the
 notch, outside the converter groups. The core grid is designed for a static
 drop of at most 1.6% per rail at the full-tracking workload. At that
-workload the sign-off command measured 62.54 mW at the typical corner and a
-drop of 0.49% on VDD and 0.54% on VSS on the layout of run 010.
+workload the sign-off command measured 63.04 mW at the typical corner and a
+worst drop of 0.56% on the layout of run 011.
 
 3 Interface timing
 ==================
@@ -207,10 +209,10 @@ test clock, so ``tdi``, ``tms`` and ``tdo`` count from the falling edge of
 forwards ``clk`` and has no budget of its own. ``rst_n`` and ``trst_n`` are
 asynchronous outside test mode, and ``test_mode`` is static.
 
-The sign-off timing of run 010 met every one of these budgets, in every mode
+The sign-off timing of run 011 met every one of these budgets, in every mode
 at the slow, typical and fast corners with extracted parasitics. Its worst
-setup slack over all paths was +0.040 ns (``shift``, slow corner) and its
-worst hold slack +0.044 ns (``func``, fast corner). No run has recorded the slack of a single
+setup slack over all paths was +0.080 ns (``shift``, slow corner) and its
+worst hold slack +0.041 ns (``func``, fast corner). No run has recorded the slack of a single
 pin.
 
 3.3 Converters
@@ -269,13 +271,13 @@ Pin            Edge                         Rule at the pins
 ``tdo`` is high impedance outside Shift-IR and Shift-DR. In a board chain whose
 next device samples on the rising edge of ``tck``, the chip's TCK-to-TDO delay
 plus the board delay must fit in half a ``tck`` period with the next device's
-setup. The functional timing models of the hand-off views of run 010 give
-the TCK-to-TDO delay from the falling edge of ``tck`` at the pin into a
-load of 5 pF. It is 6.55 ns at most at the slow corner, 3.98 ns at the
-typical corner and 2.45 ns at least at the fast corner, and 2.13 ns at the
-fast corner into 1 pF. These are the flow's figures from the models, not
-sign-off's. The sign-off timing of run 010 met the 45 ns budget of ``tdo``
-(section 3.2).
+setup. The functional timing models of the hand-off views of run 011, read
+back by ``make check-handoff``, give the TCK-to-TDO delay from the falling
+edge of ``tck`` at the pin into a load of 5 pF as 6.56 ns at the slow corner
+and 2.68 ns at the fast corner. These are figures from the models, not
+sign-off's. The typical-corner and 1 pF figures of release 1.0 (3.98 ns and
+2.13 ns) were not measured again. The sign-off timing of run 011 met the
+45 ns budget of ``tdo`` (section 3.2).
 
 In normal operation ``trst_n`` is held low, which keeps the TAP in reset and
 the ``tck`` tree on the ``tck`` pad. A pull-down on the board is enough for
@@ -571,7 +573,7 @@ Specification, section 7.4). A scan pattern sees a stuck fault on such an
 input in one unloaded bit whenever it drives the input to the other value.
 ``make check-macro-observe`` forces an address, a data and an enable fault on
 each macro port that uses these inputs, 18 faults in all, in a capture
-simulation of the scanned netlist. On run 010 every fault changed its own
+simulation of the scanned netlist. On run 011 every fault changed its own
 observation flop. The following remain
 outside both scan and BIST, and the first two stand as the open row
 ``macro_functional_inputs`` of the pending list:
