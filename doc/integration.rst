@@ -314,7 +314,7 @@ does not disturb a running TAP session.
 The next revision adds on-die converters in the northeast corner and must
 reuse this core unchanged, so the core is notched there now. The notch is 30%
 of the core's width by 30% of its height. Its outline in the floorplan of
-run 010 is given below, in die coordinates.
+runs 010 and 011 is given below, in die coordinates.
 
 ==============  ===========  ===========
 Corner          X (um)       Y (um)
