@@ -188,6 +188,8 @@ Scan enable window, 4 to 12 ns             pass at slow and fast
 =========================================  =====================================
 
 ``make handoff`` wrote its manifest at commit efec5b3, clean, with 18 files.
+The final layout is pictured in ``runs/final_011.png``, where the decap
+cells fill the rows between the logic.
 
 6 Not run
 =========
