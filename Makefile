@@ -15,6 +15,18 @@ SYNTH_DIR     := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/1_synth.v
 
 export BUILD_DIR SDC_FILE SYNTH_NETLIST
+
+# Release 1.2's final database is the revision of release 1.1. A full build
+# from the RTL takes it from the timing ECO instead (LAYOUT_FROM=eco), and so
+# do the placement checks.
+LAYOUT_FROM  ?= revision
+PLACED_FROM  := $(if $(filter revision,$(LAYOUT_FROM)),revision,place)
+SCANNED_FROM := $(if $(filter revision,$(LAYOUT_FROM)),revision,scan)
+
+# The revision's edit list, which the chain descriptions read
+REVISION_EDITS := $(if $(filter revision,$(LAYOUT_FROM)),$(BUILD_DIR)/revision/edits.tcl)
+export REVISION_EDITS
+
 export QT_QPA_PLATFORM := offscreen
 
 ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
@@ -23,9 +35,9 @@ ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
            OPENROAD_EXE=$$(command -v openroad) YOSYS_EXE=$$(command -v yosys)
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all acceptance decap-figures synth floorplan pads macros pdn place scan check-scan check-macro-observe check-floorplan reset-xcheck \
-        cts global-route route eco final gds views handoff check-skew check-hold-buffers check-scan-final \
-        check-top-layer reset-xcheck-final test-final bench-random bench-random-fault check-handoff sdf test-sdf check-scan-enable signoff clean
+.PHONY: all base acceptance decap-figures synth floorplan pads macros pdn place scan check-scan check-macro-observe check-floorplan reset-xcheck \
+        cts global-route route eco revision final gds views handoff check-skew check-hold-buffers check-scan-final \
+        check-top-layer mask-list reset-xcheck-final test-final bench-random bench-random-fault check-handoff sdf test-sdf check-scan-enable signoff clean
 
 all: place
 
@@ -86,7 +98,7 @@ place: pdn
 	    $(OPENROAD) flow/place.tcl)
 	@cat $(BUILD_DIR)/reports/place.txt
 
-check-floorplan: $(call after,place)
+check-floorplan: $(call after,$(PLACED_FROM))
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 scan: place
@@ -100,7 +112,7 @@ check-scan: $(call after,scan)
 
 # One capture for each of 18 stuck faults on macro inputs, which must change
 # the observation flop that the fault's input is folded into
-check-macro-observe: $(call after,scan)
+check-macro-observe: $(call after,$(SCANNED_FROM))
 	ODB=$(BUILD_DIR)/scanned.odb $(OPENROAD) scripts/scan_chains.tcl
 	tclsh scripts/scan_shift_sim.tcl -observe $(BUILD_DIR)/scanned.v $(BUILD_DIR)/scan_chains.txt \
 	    $(BUILD_DIR)/macro_observe
@@ -152,6 +164,33 @@ acceptance:
 # Back end
 # ----------------------------------------------------------------------------
 
+# Release 1.2 is a metal-only revision of release 1.1. Release 1.1's layout
+# is rebuilt from its own commit (run 011's) in a folder of its own, with the
+# thread count that made run 011, and must then hold the stage input hashes
+# that run 011 recorded (flow/base_1.1.hashes). Since each hash covers the
+# previous stage's database, equal hashes mean an equal layout.
+BASE_COMMIT  := efec5b31afa8627d7e4bf1944cedabf28e7b51c6
+BASE_THREADS := 8
+BASE_DIR     := build/base_1.1
+BASE_BUILD   := $(BASE_DIR)/build/shrikebill
+
+export BASE_BUILD
+
+base:
+	@if [ "$$(cat $(BASE_DIR)/commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+	    rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR) && \
+	    git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR) && \
+	    echo "$(BASE_COMMIT)" > $(BASE_DIR)/commit; \
+	fi
+	$(MAKE) --no-print-directory -C $(BASE_DIR) gds THREADS=$(BASE_THREADS) BUILD_DIR=build/shrikebill
+	@failed=0; while read -r stage hash; do \
+	    [ -z "$$stage" ] || [ "$${stage:0:1}" = "#" ] && continue; \
+	    found=$$(cat $(BASE_BUILD)/$$stage.hash 2>/dev/null || echo missing); \
+	    if [ "$$found" != "$$hash" ]; then echo "base: $$stage input hash $$found, run 011 $$hash"; failed=1; fi; \
+	done < flow/base_1.1.hashes; \
+	if [ $$failed = 1 ]; then echo "base: FAIL, not release 1.1's layout"; exit 1; fi; \
+	echo "base: every stage input hash equals run 011's"
+
 # Database that the clock tree starts from
 CTS_INPUT ?= scanned
 
@@ -190,7 +229,17 @@ eco: route
 	    for step in extract repair check; do ECO_STEP=$$step $(OPENROAD) flow/eco.tcl || exit 1; done)
 	@cat $(BUILD_DIR)/reports/eco.txt
 
-final: eco
+# Release 1.2: the edits of CR-27 on release 1.1's final database, and the
+# same edits in its scanned netlist, the production test's reference. The
+# placement checks read release 1.1's placement.
+revision: base
+	$(call stage,revision,$(BUILD_DIR)/eco.odb,$(BASE_BUILD)/final/final.odb $(BASE_BUILD)/scanned.odb \
+	        $(BASE_BUILD)/placed.odb $(STAGE_FILES) flow/revision.tcl,\
+	    REVISION_DB=layout $(OPENROAD) flow/revision.tcl && REVISION_DB=scan $(OPENROAD) flow/revision.tcl && \
+	    cp $(BASE_BUILD)/placed.odb $(BUILD_DIR)/placed.odb)
+	@cat $(BUILD_DIR)/reports/revision.txt
+
+final: $(LAYOUT_FROM)
 	$(call stage,final,$(FINAL_DIR)/final.odb,$(BUILD_DIR)/eco.odb $(STAGE_FILES) flow/final.tcl,\
 	    $(OPENROAD) flow/final.tcl)
 	@cat $(BUILD_DIR)/reports/final.txt
@@ -270,6 +319,14 @@ check-hold-buffers: $(call after,final)
 check-top-layer: $(call after,final)
 	$(OPENROAD) scripts/check_top_layer.tcl
 
+# Layers of the revised GDS that differ from release 1.1's, which must all be
+# metals or vias from Metal1 up
+PYTHON_EXE ?= python3
+
+mask-list: $(call after,gds)
+	$(PYTHON_EXE) scripts/mask_list.py $(BASE_BUILD)/final/final.gds $(FINAL_DIR)/final.gds \
+	    $(BUILD_DIR)/reports/mask_list.txt
+
 # The scan enable's setup and hold in its tester window, which the scan
 # modes leave untimed, since they hold it constant
 check-scan-enable: $(call after,final)
@@ -299,7 +356,7 @@ BIST_FAULTS := dl_copy0_a dl_copy0_b dl_copy1_a dl_copy1_b dl_copy2_a dl_copy2_b
 BIST_JOBS   := 3
 
 # IDCODE that the TAP sessions expect
-IDCODE      := 2EC00001
+IDCODE      := 3EC00001
 
 test-final: $(call after,final)
 	@failed=""; \
@@ -338,10 +395,10 @@ test-sdf: sdf
 # is built first, since the command's faults read it, and the hand-off check
 # runs last, on the report that the command has then written.
 OWN_CHECKS := check-floorplan check-macro-observe test-final test-sdf bench-random reset-xcheck reset-xcheck-final check-skew check-hold-buffers \
-              check-top-layer check-scan-enable
+              check-top-layer check-scan-enable mask-list
 SIGNOFF_LOG := $(BUILD_DIR)/logs/signoff.log
 
-signoff: handoff
+signoff: handoff synth
 	@failed=""; \
 	signoff run signoff/shrikebill.toml -j $(THREADS) --record > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \

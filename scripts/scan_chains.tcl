@@ -289,6 +289,17 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 # Description
 # ----------------------------------------------------------------------------
 
+# A register that resets to 1 is held inverted in a flop that resets to 0.
+# A metal-only revision that moves such a reset value to 0 keeps the name and
+# makes the flop hold the bit itself. Its edit list names those flops.
+set revised {}
+if {[info exists ::env(REVISION_EDITS)] && $::env(REVISION_EDITS) ne ""} {
+    source $::env(REVISION_EDITS)
+    foreach edit $edits {
+        if {[lindex $edit 0] eq "invert_d"} { lappend revised [lindex $edit 1] }
+    }
+}
+
 proc head_edge {entries} {
     if {![llength $entries]} { return "-" }
     return [expr {[lindex $entries 0 3] % 2 ? "fall" : "rise"}]
@@ -323,6 +334,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set cycles [expr {[lindex $lengths $chain] - ($head eq "fall")}]
     puts $file [format "%-6d %7d %7d %-12s %-12s %-6s %8d" $chain [lindex $lengths $chain] $cycles \
         "adc_data\[$chain\]" "dac_data\[$chain\]" $head $latches]
+}
+
+if {[llength $revised]} {
+    puts $file ""
+    puts $file "This layout is a metal-only revision. The cells below hold their register"
+    puts $file "bit, where the layout before it held the complement, so a pattern loads and"
+    puts $file "unloads the other value in them for the same register state."
+    puts $file ""
+    puts $file [format "%-6s %-8s %s" chain position cell]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set position 0
+        foreach entry $chain_entries($chain) {
+            lassign $entry kind name
+            if {$kind ne "flop"} continue
+            if {$name in $revised} { puts $file [format "%-6d %-8d %s" $chain $position [plain $name]] }
+            incr position
+        }
+    }
 }
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
