@@ -88,6 +88,7 @@ proc active_transition {pin} {
 }
 
 set spread {}
+set clock_pins {}
 set pin_count 0
 set unclocked 0
 foreach pin [sta::all_registers -clock_pins] {
@@ -98,6 +99,7 @@ foreach pin [sta::all_registers -clock_pins] {
         incr unclocked
         continue
     }
+    dict set clock_pins [get_full_name $pin] $pin
     dict for {key times} $found {
         lassign $key clock corner transition
         if {$transition ne $active} continue
@@ -119,6 +121,7 @@ foreach pin [sta::all_registers -clock_pins] {
 # ----------------------------------------------------------------------------
 
 set failed 0
+set worst {}
 puts "[file tail $odb_file] with parasitics from $parasitics, $pin_count register clock pins timed, $unclocked without a clock in $mode"
 puts [format "%-8s %-9s %-6s %8s %9s %9s %9s  %s" mode clock corner pins "early ns" "late ns" "skew ns" result]
 dict for {clock corners} $spread {
@@ -127,11 +130,46 @@ dict for {clock corners} $spread {
         set skew [expr {($late - $early) * 1e9}]
         set result [expr {$skew <= $limit ? "PASS" : "FAIL"}]
         if {$skew > $limit} { incr failed }
+        if {![llength $worst] || $skew > [lindex $worst 0]} {
+            set worst [list $skew $clock $corner $early_pin $late_pin]
+        }
         puts [format "%-8s %-9s %-6s %8d %9.3f %9.3f %9.3f  %s" $mode $clock $corner $count \
             [expr {$early * 1e9}] [expr {$late * 1e9}] $skew $result]
         puts "         earliest $early_pin"
         puts "         latest   $late_pin"
     }
+}
+
+# ----------------------------------------------------------------------------
+# Worst pair
+# ----------------------------------------------------------------------------
+
+# The pair is read as launch at the earliest pin and capture at the latest,
+# which is the hold side. The spread counts every pair in the domain, so the
+# two need not share a timed path.
+if {[llength $worst]} {
+    lassign $worst skew clock corner launch_pin capture_pin
+    set launch  [dict get $clock_pins $launch_pin]
+    set capture [dict get $clock_pins $capture_pin]
+    set directions {}
+    foreach {from to direction} [list $launch $capture forward $capture $launch backward] {
+        foreach side {max min} {
+            set paths [sta::find_timing_paths -from $from -to [get_cells -of_objects $to] -path_delay $side -group_path_count 1]
+            if {[llength $paths]} {
+                lappend directions $direction
+                break
+            }
+        }
+    }
+    set joined [dict get {
+        {}                 "no timed path between the pair"
+        forward            "timed path from launch to capture"
+        backward           "timed path from capture to launch"
+        {forward backward} "timed paths both ways"
+    } $directions]
+    puts [format "worst    %s %s %.3f ns in %s, %s" $clock $corner $skew $mode $joined]
+    puts "         launch   $launch_pin"
+    puts "         capture  $capture_pin"
 }
 
 if {$pin_count == 0} {
