@@ -33,7 +33,12 @@ foreach cluster [lsort [dict keys $clusters]] {
     set x0 ""
     set x1 ""
     set masters {}
+    set used {}
     foreach inst [dict get $clusters $cluster] {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && ![string match *tie* [[$inst getMaster] getName]]} {
+            lappend used "``[regsub {^spare_\d+_} [$inst getName] {}]``"
+        }
         set box [$inst getBBox]
         if {$x0 eq "" || [$box xMin] < $x0} { set x0 [$box xMin] }
         if {$x1 eq "" || [$box xMax] > $x1} { set x1 [$box xMax] }
@@ -42,7 +47,8 @@ foreach cluster [lsort [dict keys $clusters]] {
     }
     if {$contents eq ""} { set contents $masters }
     if {$masters ne $contents} { error "spare table: $cluster holds other cells than the first cluster" }
-    lappend rows [list "``$cluster``" [microns $x0] [microns $y0] [microns [expr {$x1 - $x0}]]]
+    lappend rows [list "``$cluster``" [microns $x0] [microns $y0] [microns [expr {$x1 - $x0}]] \
+        [expr {[llength $used] ? [join [lsort $used] ", "] : "--"}]]
 }
 
 set content_rows {}
@@ -107,7 +113,7 @@ set table_file [expr {[info exists ::env(TABLE)] ? $::env(TABLE) \
 set file [open $table_file w]
 puts $file [table {Cell Count Instances} [lsort -index 0 $content_rows]]
 puts $file ""
-puts $file [table {Cluster "X (um)" "Y (um)" "Width (um)"} $rows]
+puts $file [table {Cluster "X (um)" "Y (um)" "Width (um)" "In use"} $rows]
 puts $file ""
 puts $file [table {"IDCODE bit" Instance Cell Use "X (um)" "Y (um)"} $tie_rows]
 close $file
