@@ -35,7 +35,7 @@ ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
            OPENROAD_EXE=$$(command -v openroad) YOSYS_EXE=$$(command -v yosys)
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all base acceptance decap-figures synth floorplan pads macros pdn place scan check-scan check-macro-observe check-floorplan reset-xcheck \
+.PHONY: all base acceptance monitor-margin decap-figures synth floorplan pads macros pdn place scan check-scan check-macro-observe check-floorplan reset-xcheck \
         cts global-route route eco revision final gds views handoff check-skew check-hold-buffers check-scan-final \
         check-top-layer mask-list reset-xcheck-final test-final bench-random bench-random-fault check-handoff sdf test-sdf check-scan-enable signoff clean
 
@@ -130,7 +130,8 @@ decap-figures:
 # The testbench from random initial states on the short runs, with
 # assertions on. The three selection runs take ten times as long and are left
 # to the sign-off bench.
-RANDOM_TESTS := workload back_to_back reset reset_min ring tap_bist monitor test_entry datapath_reset
+RANDOM_TESTS := workload back_to_back reset reset_min ring tap_bist monitor runaway_reset runaway_datapath_reset \
+                workload_reset_threshold test_entry datapath_reset
 RANDOM_SEEDS := 1 2 3 4 5
 
 bench-random:
@@ -154,6 +155,12 @@ bench-random-fault:
 	cat ../bench_random.log; \
 	grep -q "$(FAULT_SAYS)" ../bench_random.log || { echo "bench-random-fault: FAIL, no report of the assertion"; exit 1; }; \
 	echo "bench-random-fault: PASS, $(FAULT_PATCH) is reported"
+
+# Reset threshold of the stability monitor against the highest level of
+# every valid run and the level of a clipped input (about 8 minutes on 3
+# processes)
+monitor-margin:
+	cd model && python3 monitor_margin.py --jobs $(THREADS)
 
 # Echo cancellation of the reference model against the specification over
 # stimulus seeds 1 to 32 (about 7 minutes on 3 processes)
@@ -394,18 +401,28 @@ test-sdf: sdf
 # sign-off command, whose log is printed when it ends. The hand-off folder
 # is built first, since the command's faults read it, and the hand-off check
 # runs last, on the report that the command has then written.
-OWN_CHECKS := check-floorplan check-macro-observe test-final test-sdf bench-random reset-xcheck reset-xcheck-final check-skew check-hold-buffers \
+OWN_CHECKS := monitor-margin check-floorplan check-macro-observe test-final test-sdf bench-random reset-xcheck reset-xcheck-final check-skew check-hold-buffers \
               check-top-layer check-scan-enable mask-list
 SIGNOFF_LOG := $(BUILD_DIR)/logs/signoff.log
+
+# The whole release run ends on the open rows, so the faults marked for a
+# release are planted in a release run of the faults check alone, beside the
+# main run (CR-30)
+RELEASE_FAULTS_LOG := $(BUILD_DIR)/logs/signoff_release_faults.log
 
 signoff: handoff synth
 	@failed=""; \
 	signoff run signoff/shrikebill.toml -j $(THREADS) --record > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
+	signoff run signoff/shrikebill.toml --release --only faults -j 3 --out build/signoff/release_faults \
+	    > $(RELEASE_FAULTS_LOG) 2>&1 & faults_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	cat $(SIGNOFF_LOG); \
+	wait $$faults_pid || failed="$$failed release-faults"; \
+	cat $(RELEASE_FAULTS_LOG); \
+	grep -q "^PASS  *faults" $(RELEASE_FAULTS_LOG) || failed="$$failed release-faults"; \
 	$(CHECK_HANDOFF) || failed="$$failed check-handoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "sign-off and own checks passed"

@@ -17,7 +17,8 @@ reading the first whole sign-off run and the testbench after RTL freeze, and
 CR-7 to CR-12 from reading run 006, CR-13 to CR-15 from reading run 007,
 and CR-16 and CR-17 from run 008. CR-18 to CR-23 came from the review of
 release 1.0, CR-24 and CR-26 from the checks that it asked for, and CR-25
-from the first trial build of release 1.1.
+from the first trial build of release 1.1. CR-27 to CR-31 came from the
+review of release 1.1.
 CR-4 closes TR-4. Each fix below is built into the design,
 and the last column names the testbench run or sign-off check that covers
 it.
@@ -606,6 +607,54 @@ The findings are listed below.
        on the scan enable lifted in the capture mode.
      - ``make check-scan-enable`` and ``make test-sdf`` (fast scan run with
        the scan enable at 4 ns) in run 011
+
+   * - CR-27
+     - ``MON.threshold`` reset to 0xFFFF, which never mutes. After
+       ``rst_n`` alone and no ring write, an input held at the ADC's full
+       scale in I and Q, as a loop that runs away clips it, was never muted.
+     - medium
+     - ``threshold`` resets to 0x07FF. The highest smoothed level of valid
+       operation in the model is 1,447 and a clipped input passes 2,047 on
+       its 11th sample (specification, section 2.8). Release 1.2 makes the
+       change as a metal-only revision of release 1.1 from spare inverters
+       and moves the IDCODE version to 3 (0x3EC00001). This is an RTL change
+       after freeze, made for this row.
+     - tests ``runaway_reset``, ``runaway_datapath_reset`` and
+       ``workload_reset_threshold``, which run after ``monitor`` in its
+       bench run; ``make monitor-margin``; sign-off ``frozen``, ``equiv``
+       and ``rtl`` in run 012
+   * - CR-28
+     - Sign-off's func setup slack fell from +0.388 ns in run 010 to
+       +0.120 ns in run 011 on the path from ``bank_dump[1]`` to
+       ``inst_mag[23]``, and the run record did not say why.
+     - low
+     - None in release 1.2, whose base layers are frozen. The cause and what
+       a later full build should change are in run record 012.
+     - run record 012
+   * - CR-29
+     - The run records gave sign-off's unjudged ``clock_skew`` figure
+       (1.022 ns) beside the own 0.581 ns without saying what each counts.
+     - low
+     - None in the design. Both figures are the spread of clock arrival
+       over the registers of one clock in one mode and corner. The own check
+       leaves out the twelve enable flops of the clock switches, which act
+       on the falling edge of ``clk`` and time only against each other, and
+       sign-off counts them. The integration notes (section 3.6) name the
+       worst pair of each, and ``make check-skew`` prints its worst pair.
+     - ``make check-skew`` in run 012; integration notes, section 3.6
+   * - CR-30
+     - The three planted faults marked for a release had never been planted
+       by the sign-off command.
+     - low
+     - None in the design. Run 012 plants them in a ``--release`` run of the
+       ``faults`` check.
+     - sign-off ``faults`` with ``--release`` in run 012
+   * - CR-31
+     - The open row ``macro_functional_inputs`` still counted run 010's
+       scanned netlist.
+     - low
+     - The row counts the reference netlist of release 1.2.
+     - ``make check-macro-observe`` in run 012
 
 2 Requirements
 ==============

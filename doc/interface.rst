@@ -173,7 +173,7 @@ below.
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
 |         |            | 11:8  | ``hyst_shift``   | RW     | 1      | tap move hysteresis shift             |
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
-| 0x04    | MON        | 15:0  | ``threshold``    | RW     | 0xFFFF | mute threshold on P >> 8              |
+| 0x04    | MON        | 15:0  | ``threshold``    | RW     | 0x07FF | mute threshold on P >> 8              |
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
 |         |            | 19:16 | ``mon_shift``    | RW     | 4      | power smoothing shift                 |
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
@@ -192,15 +192,18 @@ below.
 | 0x10+t  | TAP_LAG[t] | 8:0   | ``lag``          | R      | 7+t    | lag of tap t, for t = 0 to 11         |
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
 
-The word reset values are 0x00C for CTRL, 0x138 for EST and 0x4FFFF for MON.
+The word reset values are 0x00C for CTRL, 0x138 for EST and 0x407FF for MON.
 With 12 taps, ID reads 0xEC0C01. A write to CTRL writes all fields, so the
 host keeps ``dp_hold``, ``adapt_en`` and ``select_en`` at their intended values
 when it sets ``mute_clear``. STATUS reads 0 for ``ready`` and ``mute`` while
 the datapath is in reset or clearing. The use of each field in the algorithm is
 defined in the Shrikebill-EC Specification (section 2).
 
-Note that the reset threshold never mutes the output, because P >> 8 cannot
-exceed 16,384 for 14-bit residuals.
+The reset threshold mutes an input clipped at full scale within 11 samples
+and stays above every valid workload of the Shrikebill-EC Specification
+(section 2.8), so the monitor protects the repeater from ``rst_n`` on. A host
+that needs the monitor off writes a threshold of 0xFFFF, which P >> 8 cannot
+exceed for 14-bit residuals. Up to release 1.1 the threshold reset to 0xFFFF.
 
 4.2 Status bits
 ---------------
@@ -239,7 +242,7 @@ selects IDCODE. The instructions are listed below.
 =============  ======  ==========  =======================================================
 Instruction    Code    DR length   Function
 =============  ======  ==========  =======================================================
-IDCODE         0001    32          captures 0x2EC00001
+IDCODE         0001    32          captures 0x3EC00001
 BIST_START     0100    1           Update-DR starts the memory BIST, captures 0
 BIST_RESULT    0101    7           captures done and the fail bits
 BYPASS         1111    1           captures 0, also selected by every other code

@@ -293,6 +293,36 @@ it. The move stays pending for the dumps of slots m, m+1 and m+2, so none of
 these dumps can start another move, and the dumps of slot m+3 are the first
 that can.
 
+2.8 Monitor threshold at reset
+------------------------------
+
+``threshold`` resets to 0x07FF (2047), so the monitor is armed from ``rst_n``
+and a loop that runs away before the host has written MON is muted (CR-27).
+The value lies between the highest smoothed level of valid operation and the
+level of an input clipped at full scale. Both come from the reference model at
+the reset settings and are made by ``model/monitor_margin.py``, which also
+fails if either margin is lost.
+
+The highest P >> 8 of valid operation is listed below. Acquisition is
+included, since every run starts from reset.
+
+==========================================  ==========  ==============================
+Runs                                        P >> 8      Where
+==========================================  ==========  ==============================
+Workload, seeds 1 to 32, 200,000 samples    1,447       seed 23, sample 12,166
+Lag 511, seeds 1 to 32, 80,000 samples      1,414       seed 11, sample 9,217
+Lag 7, seeds 1 to 32, 80,000 samples        1,360       seed 11, sample 9,217
+Replay cases of the testbench               1,290       ``hold_path``, sample 520
+==========================================  ==========  ==============================
+
+The reset threshold is 1.41 times the highest of these. An input held at full
+scale in I and Q (+2047 or -2048 in both) takes P >> 8 over the threshold on
+its 11th sample after reset or after a datapath reset, with or without
+adaptation, so the mute flag sets at that sample's update and the output is
+zero from the 12th sample on. The muted output gives the taps nothing to
+adapt to, and P >> 8 settles at 4,093 to 4,095, twice the threshold. A
+threshold above 4,095 would never mute such an input.
+
 3 Slot schedule
 ===============
 

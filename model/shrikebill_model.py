@@ -43,7 +43,7 @@ RESET_SETTINGS = {
     "integ_log2":    8,
     "smooth_shift":  3,
     "hyst_shift":    1,
-    "mon_threshold": 0xFFFF,
+    "mon_threshold": 0x07FF,
     "mon_shift":     4,
     "adapt_en":      1,
     "select_en":     1,

@@ -168,7 +168,9 @@ module reg_ring #(
     end
   end
 
-  // Configuration
+  // Configuration. The reset threshold mutes an input clipped at full scale
+  // within 11 samples and lies above every valid workload, so the monitor
+  // is armed before the host writes MON (CR-27).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       adapt_en      <= 1'b1;
@@ -178,7 +180,7 @@ module reg_ring #(
       integ_log2    <= 4'h8;
       smooth_shift  <= 4'h3;
       hyst_shift    <= 4'h1;
-      mon_threshold <= 16'hFFFF;
+      mon_threshold <= 16'h07FF;
       mon_shift     <= 4'h4;
     end else if (write_strobe) begin
       case (address)

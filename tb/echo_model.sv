@@ -62,7 +62,7 @@ class echo_model;
     integ_log2    = 8;
     smooth_shift  = 3;
     hyst_shift    = 1;
-    mon_threshold = 'hFFFF;
+    mon_threshold = 'h7FF;
     mon_shift     = 4;
     adapt_en      = 1;
     select_en     = 1;

@@ -24,7 +24,10 @@ module shrikebill_tb;
   localparam logic [23:0] RESET_GAIN = 24'h100;
   localparam logic [23:0] RESET_MU   = 24'h00C;
   localparam logic [23:0] RESET_EST  = 24'h138;
-  localparam logic [23:0] RESET_MON  = 24'h4FFFF;
+  localparam logic [23:0] RESET_MON  = 24'h407FF;
+
+  // MON with a threshold that P >> 8 can never pass
+  localparam logic [23:0] QUIET_MON  = 24'h4FFFF;
 
   localparam int STATUS_READY       = 0;
   localparam int STATUS_MUTE        = 1;
@@ -36,7 +39,7 @@ module shrikebill_tb;
   localparam logic [3:0]  IR_BIST_START  = 4'b0100;
   localparam logic [3:0]  IR_BIST_RESULT = 4'b0101;
   localparam logic [3:0]  IR_BYPASS      = 4'b1111;
-  localparam logic [31:0] IDCODE         = 32'h2EC0_0001;
+  localparam logic [31:0] IDCODE         = 32'h3EC0_0001;
 
   localparam real ADC_PERIOD  = 109.375;
   localparam real RING_PERIOD = 50.0;
@@ -519,6 +522,15 @@ module shrikebill_tb;
     r_q = clamp12(longint'(x_q) + ((acc_q + 16384) >>> 15));
   endfunction
 
+  // The DAC words from before reset, or from an earlier test of the run, are
+  // forgotten, so that the echo at lag 511 finds zeros as the model does.
+  function automatic void channel_clear();
+    for (int a = 0; a < 4096; a++) begin
+      dac_history_i[a] = 0;
+      dac_history_q[a] = 0;
+    end
+  endfunction
+
   function automatic void channel(input int edge_index, input int x_i, input int x_q,
                                   output int r_i, output int r_q);
     add_echoes(edge_index, LATENCY_PERIODS, x_i, x_q, dac_history_i, dac_history_q, r_i, r_q);
@@ -582,7 +594,7 @@ module shrikebill_tb;
     integ_log2    = 8;
     smooth_shift  = 3;
     hyst_shift    = 1;
-    mon_threshold = 'hFFFF;
+    mon_threshold = 'h7FF;
     mon_shift     = 4;
     adapt_en      = 1;
     select_en     = 1;
@@ -633,7 +645,7 @@ module shrikebill_tb;
   // Output checker
   // ==========================================================================
 
-  typedef enum int {CHECK_OFF, CHECK_ZERO, CHECK_ALIGN, CHECK_RUN, CHECK_LEAVE} check_state_t;
+  typedef enum int {CHECK_OFF, CHECK_ZERO, CHECK_ALIGN, CHECK_RUN, CHECK_LEAVE, CHECK_RUNAWAY} check_state_t;
 
   echo_model    model;
   check_state_t check_state;
@@ -684,6 +696,18 @@ module shrikebill_tb;
   real window_echo;
   real window_left;
 
+  // Full-scale runaway: level held on the ADC pins, the launch edge of
+  // sample 0 and the model of the held input
+  int        runaway_level;
+  int        runaway_start;
+  int        runaway_checked;
+  echo_model runaway_model;
+
+  // highest P >> 8 of the model while power_watch is set, and its sample
+  bit power_watch;
+  int power_peak;
+  int power_peak_sample;
+
   initial begin
     check_state         = CHECK_OFF;
     holding             = 0;
@@ -716,6 +740,12 @@ module shrikebill_tb;
     window_to           = 0;
     window_echo         = 0.0;
     window_left         = 0.0;
+    runaway_level       = 0;
+    runaway_start       = -1;
+    runaway_checked     = 0;
+    power_watch         = 0;
+    power_peak          = 0;
+    power_peak_sample   = -1;
     active_taps         = 24;
     model = new(24);
     shadow_reset();
@@ -765,6 +795,7 @@ module shrikebill_tb;
         if (!nonzero || (!whole_pair(launch, y_i, y_q) && (y_i == 0 || y_q == 0))) check_state = CHECK_ZERO;
         else compare(launch, launch_time, y_i, y_q);
       end
+      CHECK_RUNAWAY: runaway_pair(launch, launch_time, y_i, y_q);
       default: ;
     endcase
   endfunction
@@ -870,6 +901,15 @@ module shrikebill_tb;
     was_muted = model.mute && !clear_now;
     model.step(r_i, r_q, clear_now, expect_i, expect_q);
     if (!was_muted) unmuted++;
+    if (power_watch) begin
+      if (model.mute)
+        fail($sformatf("the monitor muted at sample %0d with P >> 8 = %0d over the threshold %0d", model.m - 1,
+                       model.power >> 8, model.mon_threshold));
+      if ((model.power >> 8) > power_peak) begin
+        power_peak        = model.power >> 8;
+        power_peak_sample = model.m - 1;
+      end
+    end
     if (clear_request && sample >= clear_from && (model.power >> 8) <= model.mon_threshold) clear_always_set = 0;
 
     // A threshold write may land on any slot of its window, so it must not matter where.
@@ -1255,6 +1295,7 @@ module shrikebill_tb;
     shadow_reset();
     #(3 * ADC_PERIOD);
     check_state = CHECK_ZERO;
+    channel_clear();
     #(2 * ADC_PERIOD);
     trst_n = 1'b1;
     #(ADC_PERIOD / 3);
@@ -1553,6 +1594,7 @@ module shrikebill_tb;
     set_echo(1, 40, -0.1, 0.1);
     settings_begin();
     reg_write(ADDR_GAIN, 24'h180);
+    reg_write(ADDR_MON, QUIET_MON);
     settings_end();
     wait_aligned(300, "before the resets");
 
@@ -1576,6 +1618,8 @@ module shrikebill_tb;
         repeat (2) @(posedge ring_clk);
         reg_read(ADDR_GAIN, data);
         if (data !== RESET_GAIN) fail($sformatf("GAIN reads 0x%06h right after rst_n, expected 0x100", data));
+        reg_read(ADDR_MON, data);
+        if (data !== RESET_MON) fail($sformatf("MON reads 0x%06h right after rst_n, expected 0x%06h", data, RESET_MON));
       end
     join
     if (data_out !== {pattern[62:0], 1'b0}) fail("the TAP session lost bits across the rst_n pulse");
@@ -1666,12 +1710,18 @@ module shrikebill_tb;
     wait_samples(random_range(2, 10));
   endtask
 
+  // The reset threshold can mute random traffic and the quiet one cannot, so
+  // the model takes the threshold that the read finds. The read ends before
+  // the first output after ready.
   task automatic first_ring_access();
     logic [23:0] data;
     repeat (2) @(posedge ring_clk);
     reg_read(ADDR_MON, data);
-    if (data !== RESET_MON && data !== (RESET_MON - 1))
+    if (data !== RESET_MON && data !== QUIET_MON)
       fail($sformatf("MON reads 0x%06h after rst_n, expected its reset value or the write in flight", data));
+    if (check_state == CHECK_RUN && checked_since_align > 0) fail("bench: MON was read after the first output");
+    shadow_write(ADDR_MON, data);
+    model.mon_threshold = mon_threshold;
   endtask
 
   task automatic test_reset_min();
@@ -1691,7 +1741,7 @@ module shrikebill_tb;
       load_edge    = $realtime + 34 * RING_PERIOD;
       release_time = load_edge + k * clk_period + 0.37;
       fork
-        ring.write(ADDR_MON, RESET_MON - 1);
+        ring.write(ADDR_MON, QUIET_MON);
         begin
           #(release_time - RST_MIN - $realtime);
           reset_pulse(RST_MIN);
@@ -2054,6 +2104,170 @@ module shrikebill_tb;
   endtask
 
   // ==========================================================================
+  // Run: full-scale runaway at the reset threshold
+  // ==========================================================================
+
+  // With both halves held at full scale and no echo, P >> 8 passes the reset
+  // threshold of 2047 at the update of sample 10, so sample 11 is the first
+  // muted output (Shrikebill-EC Specification, section 2.8). A sample leaves
+  // the DAC pins LATENCY_PERIODS after the edge that captured it, so the
+  // first zero is launched 16 converter periods after the capture of sample
+  // 0. A threshold of 0 mutes from sample 1 on and 0xFFFF never mutes.
+  localparam int RUNAWAY_MUTED_FROM   = 11;
+  localparam int RUNAWAY_MUTE_PERIODS = RUNAWAY_MUTED_FROM + LATENCY_PERIODS;
+  localparam int RUNAWAY_SAMPLES      = 300;
+
+  // Sample 0 is the first output that is not zero after the release, and the
+  // model of the held input predicts every output from there on.
+  function automatic void runaway_pair(input int launch, input realtime launch_time, input int y_i, input int y_q);
+    int      sample;
+    int      expect_i;
+    int      expect_q;
+    realtime since;
+    real     bound;
+
+    if (runaway_start < 0) begin
+      if (y_i == 0 && y_q == 0) return;
+      since = launch_time - release_early;
+      if (since < CLEAR_CYCLES * clk_period + (LATENCY_PERIODS - 1) * ADC_PERIOD)
+        fail($sformatf("first output %0.1f ns after the reset ended, before the clear pass can have run", since));
+      since = launch_time - release_late;
+      if (since > READY_CYCLES * clk_period + (LATENCY_PERIODS + 1) * adc_period + 4 * clk_period)
+        fail($sformatf("first output %0.1f ns after the reset ended, later than ready allows", since));
+      runaway_start = launch;
+      runaway_model = new(active_taps);
+      configure(runaway_model);
+    end
+
+    sample = launch - runaway_start;
+    runaway_model.step(runaway_level, runaway_level, 0, expect_i, expect_q);
+    if (sample < RUNAWAY_MUTED_FROM && y_i == 0 && y_q == 0)
+      fail($sformatf("output muted at sample %0d of a full-scale input (%0d), before sample %0d",
+                     sample, runaway_level, RUNAWAY_MUTED_FROM));
+    if (sample >= RUNAWAY_MUTED_FROM && (y_i != 0 || y_q != 0))
+      fail($sformatf("output %s at sample %0d of a full-scale input (%0d), expected zero from sample %0d on",
+                     pair_text(y_i, y_q), sample, runaway_level, RUNAWAY_MUTED_FROM));
+    if (expect_i != y_i || expect_q != y_q)
+      fail($sformatf("output mismatch at sample %0d of a full-scale input: expected %s, seen %s",
+                     sample, pair_text(expect_i, expect_q), pair_text(y_i, y_q)));
+
+    // the same bound counted from the release, with ready at its latest
+    if (sample == RUNAWAY_MUTED_FROM) begin
+      since = launch_time - release_late;
+      bound = READY_CYCLES * clk_period + (RUNAWAY_MUTE_PERIODS + 1) * adc_period + 4 * clk_period;
+      if (since > bound)
+        fail($sformatf("first muted output %0.1f ns after the reset ended, later than %0.1f ns", since, bound));
+      note($sformatf("first muted output at edge %0d, %0d periods after the capture of sample 0 and %0.1f ns after the reset ended",
+                     launch, sample + LATENCY_PERIODS, since));
+    end
+
+    runaway_checked++;
+    checked++;
+  endfunction
+
+  // The driver is parked between two samples, and the pins then hold one word
+  // for I and Q.
+  task automatic hold_adc(input int level);
+    @(posedge adc_clk);
+    #(adc_period / 4);
+    adc_drive = 0;
+    adc_data  = 12'(level);
+  endtask
+
+  task automatic runaway_expect(input int level, input string what);
+    logic [23:0] data;
+    int          waited;
+    runaway_level   = level;
+    runaway_start   = -1;
+    runaway_checked = 0;
+    check_state     = CHECK_RUNAWAY;
+    waited          = 0;
+    while (runaway_checked < RUNAWAY_SAMPLES) begin
+      @(posedge adc_clk);
+      waited++;
+      if (waited > 120 + RUNAWAY_SAMPLES)
+        fail($sformatf("%0d outputs at full scale %0d %s, expected %0d", runaway_checked, level, what, RUNAWAY_SAMPLES));
+    end
+    reg_read(ADDR_STATUS, data);
+    if (data[STATUS_MUTE] !== 1'b1 || data[STATUS_READY] !== 1'b1)
+      fail($sformatf("STATUS 0x%06h at full scale %0d %s, expected ready and mute", data, level, what));
+    check_state = CHECK_OFF;
+    note($sformatf("full scale %0d %s: muted from sample %0d, held over %0d samples", level, what,
+                   RUNAWAY_MUTED_FROM, RUNAWAY_SAMPLES));
+  endtask
+
+  // rst_n alone, with no ring write and the pins at full scale throughout
+  task automatic test_runaway_reset();
+    int levels [2];
+    levels = '{2047, -2048};
+    foreach (levels[l]) begin
+      hold_adc(levels[l]);
+      power_up();
+      runaway_expect(levels[l], "after rst_n");
+    end
+    reg_expect(ADDR_MON, RESET_MON, "after the runaways");
+  endtask
+
+  // A datapath reset from checked traffic, and then one from the muted
+  // output. MON is never written, and each reset clears the mute and P.
+  task automatic test_runaway_datapath_reset();
+    int levels [2];
+    power_up();
+    source_kind = SOURCE_OFDM;
+    wait_aligned(100, "before the datapath resets");
+    levels = '{2047, -2048};
+    foreach (levels[l]) begin
+      expect_hold();
+      reg_write(ADDR_CTRL, ctrl_word(1, 0));
+      hold_adc(levels[l]);
+      status_expect(STATUS_MUTE, 0, "while the datapath is held");
+      release_write();
+      runaway_expect(levels[l], "after a datapath reset");
+    end
+    reg_expect(ADDR_MON, RESET_MON, "after the runaways");
+  endtask
+
+  // ==========================================================================
+  // Run: full-tracking workload at the reset threshold
+  // ==========================================================================
+
+  // The acceptance workload at the reset settings, with MON never written.
+  // Seed 23 holds the highest P >> 8 of seeds 1 to 32, 1447 at sample 12,166
+  // (Shrikebill-EC Specification, section 2.8), so the run passes through the
+  // smallest margin to the reset threshold. The peak must match exactly, to
+  // show that the run follows the model's trajectory.
+  localparam int unsigned PEAK_SEED    = 23;
+  localparam int          PEAK_SAMPLE  = 12166;
+  localparam int          PEAK_POWER   = 1447;
+  localparam int          PEAK_SAMPLES = 12300;
+
+  task automatic test_workload_reset_threshold();
+    power_up();
+    set_echo(0, 7, 0.25, 0.0);
+    set_echo(1, 23, 0.1, -0.1);
+    set_echo(2, 150, 0.0, 0.15);
+    set_echo(3, 511, -0.2, 0.0);
+    watchdog    = $realtime + (PEAK_SAMPLES + 1000) * ADC_PERIOD;
+    power_watch = 1;
+    power_peak  = 0;
+
+    start_reference(PEAK_SEED);
+    wait_aligned(1, "after the converter clock started");
+    if (source_history[first_sample % 4096] != 1)
+      fail($sformatf("bench: the first sample after ready is sample %0d of the stimulus", source_history[first_sample % 4096] - 1));
+    wait_aligned(PEAK_SAMPLES, "at the end of the workload");
+    power_watch = 0;
+
+    status_expect(STATUS_MUTE, 0, "after the workload");
+    reg_expect(ADDR_MON, RESET_MON, "after the workload");
+    note($sformatf("highest P >> 8 %0d at sample %0d of seed %0d, threshold %0d", power_peak, power_peak_sample,
+                   PEAK_SEED, model.mon_threshold));
+    if (power_peak != PEAK_POWER || power_peak_sample != PEAK_SAMPLE)
+      fail($sformatf("bench: highest P >> 8 %0d at sample %0d, the specification has %0d at sample %0d",
+                     power_peak, power_peak_sample, PEAK_POWER, PEAK_SAMPLE));
+  endtask
+
+  // ==========================================================================
   // Run: test mode entry and exit
   // ==========================================================================
 
@@ -2332,7 +2546,47 @@ module shrikebill_tb;
     fail($sformatf("watchdog: the run did not end within %0.2f ms of simulated time", watchdog / 1.0e6));
   end
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload":                 test_workload();
+      "echo_lag7":                test_selection("echo_lag7", 7, 1, LAG7_ACQUISITION, LAG7_DEPTH_DB, 4000);
+      "echo_lag511":              test_selection("echo_lag511", 511, 1, LAG511_ACQUISITION, LAG511_DEPTH_DB, 4000);
+      "hold_path":                test_selection("hold_path", 7, 2, LAG7_ACQUISITION, LAG7_DEPTH_DB, 500);
+      "back_to_back":             test_back_to_back();
+      "reset":                    test_reset();
+      "reset_min":                test_reset_min();
+      "ring":                     test_ring();
+      "tap_bist":                 test_tap_bist();
+      "monitor":                  test_monitor();
+      "runaway_reset":            test_runaway_reset();
+      "runaway_datapath_reset":   test_runaway_datapath_reset();
+      "workload_reset_threshold": test_workload_reset_threshold();
+      "test_entry":               test_test_entry();
+      "datapath_reset":           test_datapath_reset();
+      default:                    fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
+  // Each test of a chain starts from the stimulus and checker state of a
+  // fresh run, and power_up() resets the chip and the channel.
+  task automatic between_tests();
+    check_state  = CHECK_OFF;
+    holding      = 0;
+    dac_watch    = 1;
+    adc_drive    = 1;
+    adc_data     = 12'h000;
+    adc_period   = ADC_PERIOD;
+    source_kind  = SOURCE_ZERO;
+    source_level = 256;
+    echo_count   = 0;
+    watch_lag    = 0;
+    power_watch  = 0;
+    #(3 * ADC_PERIOD);
+  endtask
+
+  // A run may chain tests with "+", as in +test=monitor+runaway_reset.
   initial begin
+    int first;
     rst_n     = 1'b0;
     trst_n    = 1'b0;
     test_mode = 1'b0;
@@ -2340,21 +2594,14 @@ module shrikebill_tb;
     if ($value$plusargs("test=%s", test_name) == 0) test_name = "workload";
     note($sformatf("run %s, clk period %0.3f ns", test_name, clk_period));
 
-    case (test_name)
-      "workload":       test_workload();
-      "echo_lag7":      test_selection("echo_lag7", 7, 1, LAG7_ACQUISITION, LAG7_DEPTH_DB, 4000);
-      "echo_lag511":    test_selection("echo_lag511", 511, 1, LAG511_ACQUISITION, LAG511_DEPTH_DB, 4000);
-      "hold_path":      test_selection("hold_path", 7, 2, LAG7_ACQUISITION, LAG7_DEPTH_DB, 500);
-      "back_to_back":   test_back_to_back();
-      "reset":          test_reset();
-      "reset_min":      test_reset_min();
-      "ring":           test_ring();
-      "tap_bist":       test_tap_bist();
-      "monitor":        test_monitor();
-      "test_entry":     test_test_entry();
-      "datapath_reset": test_datapath_reset();
-      default:          fail($sformatf("unknown run %s", test_name));
-    endcase
+    first = 0;
+    for (int c = 0; c <= test_name.len(); c++) begin
+      if (c == test_name.len() || test_name[c] == "+") begin
+        if (first > 0) between_tests();
+        run_test(test_name.substr(first, c - 1));
+        first = c + 1;
+      end
+    end
 
     if (checked == 0) fail("no output was checked");
     note($sformatf("%0d outputs checked against the model, %0d alignments", checked, alignments));
