@@ -283,6 +283,39 @@ In normal operation ``trst_n`` is held low, which keeps the TAP in reset and
 the ``tck`` tree on the ``tck`` pad. A pull-down on the board is enough for
 that.
 
+3.6 Clock skew
+--------------
+
+Skew within a domain is the spread of clock arrival over the registers of one
+clock in one mode and at one corner, the latest arrival less the earliest.
+The arrival at a register is taken at the edge that the register acts on,
+from the source edge, with extracted parasitics. Every pair of registers in
+the domain counts, whether or not a timed path joins them. The limit is
+0.6 ns in every mode. ``make check-skew`` judges it at the slow and fast
+corners and prints the worst pair of each mode. The sign-off command reports
+a figure of the same kind, ``clock_skew``, over every mode, corner and clock,
+but does not judge it.
+
+The two figures count different pins, as listed below.
+
+=================================================  =====================  =========================
+Clock pins                                         ``make check-skew``    sign-off ``clock_skew``
+=================================================  =====================  =========================
+Enable flops of the three clock switches (12)      left out               counted
+SRAM clock pins (9)                                counted                left out
+Integrated clock gates (13)                        not counted            not counted
+Corners                                            slow, fast             slow, typical, fast
+=================================================  =====================  =========================
+
+The test-side enable flops of the clock switches take ``clk`` through an
+inverter below a leaf of the ``clk`` tree, so they act on its falling edge.
+The ``clk`` input pad is about 0.6 ns slower on a falling edge at the slow
+corner, so these flops arrive about 0.43 ns after the latest register. Their
+only timed paths run from the first to the second flop of one synchronizer,
+between clock pins at most 13 ps apart, so the own check leaves them out of
+the domain. Where both figures count the same pin, their arrivals agree to
+the picosecond. The worst pairs of run 012 are given in its run record.
+
 4 Reset and start-up
 ====================
 
@@ -296,6 +329,17 @@ Reset                         Minimum                          Condition
 ``trst_n`` low                200 ns (two ``tck`` periods)     none
 ``tms`` high                  5 ``tck`` cycles                 ``tck`` running
 ============================  ===============================  =============================================
+
+From release 1.2 the stability monitor is armed from ``rst_n``: ``MON``
+resets to 0x407FF, a threshold that mutes an input clipped at full scale
+within 11 samples and stays above every valid workload (Shrikebill-EC
+Specification, section 2.8). Up to release 1.1 the threshold reset to
+0xFFFF, which never mutes, so a loop that ran away before the host wrote
+``MON`` stayed on air. A host that writes ``MON`` at start-up sees no change.
+A host that does not write it now gets the monitor at its reset threshold.
+After start-up the host reads ``STATUS.mute``, and a mute set before the
+loop was settled is cleared with ``CTRL.mute_clear`` once the cause is
+removed. The IDCODE of release 1.2 reads 0x3EC00001.
 
 At power-up the board holds ``rst_n`` and ``trst_n`` low until the supplies
 and ``clk`` are stable and then releases ``rst_n`` after at least its minimum
@@ -503,7 +547,7 @@ instructions are listed below.
 =============  ======  =========  ======================================================
 Instruction    Code    DR bits    Use
 =============  ======  =========  ======================================================
-IDCODE         0001    32         reads 0x2EC00001 (0x1EC00001 in release 1.0), selected
+IDCODE         0001    32         reads 0x3EC00001 (0x2EC00001 in release 1.1), selected
                                   after reset
 BIST_START     0100    1          Update-DR starts the memory BIST
 BIST_RESULT    0101    7          done and one fail bit per macro
