@@ -174,8 +174,7 @@ acceptance:
 # Release 1.2 is a metal-only revision of release 1.1. Release 1.1's layout
 # is rebuilt from its own commit (run 011's) in a folder of its own, with the
 # thread count that made run 011, and must then hold the stage input hashes
-# that run 011 recorded (flow/base_1.1.hashes). Since each hash covers the
-# previous stage's database, equal hashes mean an equal layout.
+# and the databases that run 011 recorded (flow/base_1.1.hashes).
 BASE_COMMIT  := efec5b31afa8627d7e4bf1944cedabf28e7b51c6
 BASE_THREADS := 8
 BASE_DIR     := build/base_1.1
@@ -190,13 +189,18 @@ base:
 	    echo "$(BASE_COMMIT)" > $(BASE_DIR)/commit; \
 	fi
 	$(MAKE) --no-print-directory -C $(BASE_DIR) gds THREADS=$(BASE_THREADS) BUILD_DIR=build/shrikebill
-	@failed=0; while read -r stage hash; do \
-	    [ -z "$$stage" ] || [ "$${stage:0:1}" = "#" ] && continue; \
-	    found=$$(cat $(BASE_BUILD)/$$stage.hash 2>/dev/null || echo missing); \
-	    if [ "$$found" != "$$hash" ]; then echo "base: $$stage input hash $$found, run 011 $$hash"; failed=1; fi; \
+	@failed=0; checked=0; while read -r kind name hash; do \
+	    [ -z "$$kind" ] || [ "$${kind:0:1}" = "#" ] && continue; \
+	    if [ "$$kind" = database ]; then \
+	        found=$$(sha256sum $(BASE_BUILD)/$$name 2>/dev/null | cut -d' ' -f1); \
+	    else \
+	        hash=$$name; name=$$kind; found=$$(cat $(BASE_BUILD)/$$name.hash 2>/dev/null); \
+	    fi; \
+	    checked=$$((checked + 1)); \
+	    if [ "$$found" != "$$hash" ]; then echo "base: $$name is $${found:-missing}, run 011 $$hash"; failed=1; fi; \
 	done < flow/base_1.1.hashes; \
-	if [ $$failed = 1 ]; then echo "base: FAIL, not release 1.1's layout"; exit 1; fi; \
-	echo "base: every stage input hash equals run 011's"
+	if [ $$failed = 1 ] || [ $$checked != 15 ]; then echo "base: FAIL, not release 1.1's layout ($$checked of 15 read)"; exit 1; fi; \
+	echo "base: $$checked stage hashes and databases equal run 011's"
 
 # Database that the clock tree starts from
 CTS_INPUT ?= scanned
