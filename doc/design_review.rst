@@ -646,8 +646,10 @@ The findings are listed below.
      - The three planted faults marked for a release had never been planted
        by the sign-off command.
      - low
-     - None in the design. Run 012 plants them in a ``--release`` run of the
-       ``faults`` check.
+     - None in the design. The sign-off command plants them only in a
+       release run, which takes no ``--only``, so ``make signoff`` starts a
+       whole release run beside the main run and judges its ``faults``
+       check.
      - sign-off ``faults`` with ``--release`` in run 012
    * - CR-31
      - The open row ``macro_functional_inputs`` still counted run 010's

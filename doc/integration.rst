@@ -13,16 +13,19 @@ is built with 12 active taps and six SRAMs on a die of 2,365 um square, whose
 size is set by the converter pads along the notch. The ports and registers are
 defined in the Shrikebill-EC Interface Specification.
 
-This is release 1.1, the layout of run 011, built from an empty build at
-commit f66cbf4 and handed off at commit efec5b3, which changes only the
-hand-off manifest. Run 011 ended in SIGNOFF OPEN on one ``tool:`` item. The
-sign-off command counts the 38 signal ports, which lie on TopMetal2 over the
-bond pads where the bond wires land, against the Metal5 routing limit.
-``make check-top-layer`` found no signal wire or via above Metal5 in run
-011's final database. Every other check of the sign-off command and every
-own check passed. Release 1.1 adds decoupling, spare cells and a
-metal-programmable IDCODE version (sections 8 and 9) to release 1.0. Figures in these
-notes name the run that measured them.
+This is release 1.2, the layout of run 012 at commit e2d8ea1: release 1.1
+(run 011) with a metal-only revision that arms the stability monitor at
+reset and moves the IDCODE version to 3 (sections 4 and 8). Run 012 ended in
+SIGNOFF OPEN on one ``tool:`` item. The sign-off command counts the 38 signal
+ports, which lie on TopMetal2 over the bond pads where the bond wires land,
+against the Metal5 routing limit. ``make check-top-layer`` found no signal
+wire or via above Metal5 in run 012's final database. Every other check of
+the sign-off command and every own check passed. Release 1.1 added
+decoupling, spare cells and a metal-programmable IDCODE version (sections 8
+and 9) to release 1.0. The pads, pins, cells and their places are release
+1.1's, so the tables generated from run 011's final database hold for
+release 1.2 as well. Figures in these notes name the run that measured
+them.
 
 2 Pads
 ======
@@ -485,6 +488,26 @@ in no chain. On the final netlist of that run the scan simulations of ``make
 test-final`` and ``make test-sdf`` shifted every chain with these cycle
 counts, and their captures matched that of the scanned netlist.
 
+Release 1.2 keeps these chains, their order and their lengths. Its
+revision makes five threshold flops hold their register bit, where release
+1.1's flops held its complement (section 8). For the same register state a
+pattern therefore loads and unloads the other value in the five bits below,
+which the chain description also lists.
+
+=====  ========  =================================================
+Chain  Position  Flop
+=====  ========  =================================================
+3      126       ``u_core.u_reg_ring.mon_threshold[15]$_DFFE_PN1P_``
+3      127       ``u_core.u_reg_ring.mon_threshold[14]$_DFFE_PN1P_``
+3      128       ``u_core.u_reg_ring.mon_threshold[13]$_DFFE_PN1P_``
+3      335       ``u_core.u_reg_ring.mon_threshold[12]$_DFFE_PN1P_``
+4      376       ``u_core.u_reg_ring.mon_threshold[11]$_DFFE_PN1P_``
+=====  ========  =================================================
+
+The flop names keep the suffix ``PN1P`` that synthesis gave them for a
+reset value of 1. After ``rst_n`` the five flops hold 0, which is the new
+reset value of each bit.
+
 The chains and the clock trees that each one crosses, in order from the scan
 input, are listed below.
 
@@ -622,9 +645,9 @@ observation flop. The following remain
 outside both scan and BIST, and the first two stand as the open row
 ``macro_functional_inputs`` of the pending list:
 
-* the 187 buffers on 155 paths between the observers' branch points and the
-  macro pins in run 010's scanned netlist, and any buffer or hold delay cell
-  that later stages place there,
+* the 190 buffers on 155 paths between the observers' branch points and the
+  macro pins in release 1.2's reference netlist (run 012), and any buffer or
+  hold delay cell that later stages place there,
 
 * the ``test_mode`` gates on the memory enables,
 
@@ -892,65 +915,65 @@ breaks its tie connections and joins its pins to the new nets on the
 metal layers. The clusters stand on a 200 um grid, moved where a macro is
 in the way, with more clusters where a row would be over 300 um from the
 nearest one (specification, section 8.5). Their places in the layout of run
-011 are listed below, as the lower-left corner of each cluster in die
-coordinates. The table is generated text: ``scripts/spare_table.tcl``
-writes it from the final database into ``spare_list.rst`` of the hand-off
-folder.
+012 are listed below, as the lower-left corner of each cluster in die
+coordinates, with the cells that release 1.2 uses. The table is generated
+text: ``scripts/spare_table.tcl`` writes it from the final database into
+``spare_list.rst`` of the hand-off folder.
 
-============  =======  =======  ==========
-Cluster       X (um)   Y (um)   Width (um)
-============  =======  =======  ==========
-``spare_00``  615.84   839.16   52.80
-``spare_01``  815.52   839.16   52.80
-``spare_02``  1015.68  839.16   52.80
-``spare_03``  1215.84  839.16   52.80
-``spare_04``  1415.52  839.16   52.80
-``spare_05``  1615.68  839.16   52.80
-``spare_06``  1815.84  839.16   52.80
-``spare_07``  615.84   1039.50  52.80
-``spare_08``  815.52   1039.50  52.80
-``spare_09``  1015.68  1039.50  52.80
-``spare_10``  1215.84  1039.50  52.80
-``spare_11``  1415.52  1039.50  52.80
-``spare_12``  1615.68  1039.50  52.80
-``spare_13``  1815.84  1039.50  52.80
-``spare_14``  1247.52  1239.84  52.80
-``spare_15``  1415.52  1239.84  52.80
-``spare_16``  615.84   1440.18  52.80
-``spare_17``  815.52   1440.18  52.80
-``spare_18``  1015.68  1440.18  52.80
-``spare_19``  1215.84  1440.18  52.80
-``spare_20``  1415.52  1440.18  52.80
-``spare_21``  1615.68  1440.18  52.80
-``spare_22``  1815.84  1440.18  52.80
-``spare_23``  615.84   1587.60  52.80
-``spare_24``  815.52   1587.60  52.80
-``spare_25``  1015.68  1587.60  52.80
-``spare_26``  1215.84  1640.52  52.80
-``spare_27``  1415.52  1640.52  52.80
-``spare_28``  615.84   1837.08  52.80
-``spare_29``  815.52   1837.08  52.80
-``spare_30``  1015.68  1837.08  52.80
-``spare_31``  1215.84  1837.08  52.80
-``spare_32``  1415.52  1837.08  52.80
-``spare_33``  1946.88  782.46   52.80
-``spare_34``  1945.92  1323.00  52.80
-============  =======  =======  ==========
+============  =======  =======  ==========  =======================================================
+Cluster       X (um)   Y (um)   Width (um)  In use
+============  =======  =======  ==========  =======================================================
+``spare_00``  615.84   839.16   52.80       --
+``spare_01``  815.52   839.16   52.80       --
+``spare_02``  1015.68  839.16   52.80       --
+``spare_03``  1215.84  839.16   52.80       --
+``spare_04``  1415.52  839.16   52.80       --
+``spare_05``  1615.68  839.16   52.80       --
+``spare_06``  1815.84  839.16   52.80       --
+``spare_07``  615.84   1039.50  52.80       --
+``spare_08``  815.52   1039.50  52.80       --
+``spare_09``  1015.68  1039.50  52.80       --
+``spare_10``  1215.84  1039.50  52.80       --
+``spare_11``  1415.52  1039.50  52.80       --
+``spare_12``  1615.68  1039.50  52.80       --
+``spare_13``  1815.84  1039.50  52.80       --
+``spare_14``  1247.52  1239.84  52.80       --
+``spare_15``  1415.52  1239.84  52.80       ``aoi21``, ``nor2_1``
+``spare_16``  615.84   1440.18  52.80       --
+``spare_17``  815.52   1440.18  52.80       --
+``spare_18``  1015.68  1440.18  52.80       --
+``spare_19``  1215.84  1440.18  52.80       --
+``spare_20``  1415.52  1440.18  52.80       ``aoi21``, ``inv_0``, ``inv_1``, ``nor2_0``, ``nor2_1``
+``spare_21``  1615.68  1440.18  52.80       ``inv_0``, ``inv_1``, ``nor2_0``
+``spare_22``  1815.84  1440.18  52.80       --
+``spare_23``  615.84   1587.60  52.80       --
+``spare_24``  815.52   1587.60  52.80       --
+``spare_25``  1015.68  1587.60  52.80       --
+``spare_26``  1215.84  1640.52  52.80       --
+``spare_27``  1415.52  1640.52  52.80       --
+``spare_28``  615.84   1837.08  52.80       --
+``spare_29``  815.52   1837.08  52.80       --
+``spare_30``  1015.68  1837.08  52.80       --
+``spare_31``  1215.84  1837.08  52.80       --
+``spare_32``  1415.52  1837.08  52.80       --
+``spare_33``  1946.88  782.46   52.80       --
+``spare_34``  1945.92  1323.00  52.80       --
+============  =======  =======  ==========  =======================================================
 
-The version field of the IDCODE (bits 31 to 28) comes from the four pairs
-of tie cells below, each placed beside the TAP logic that captures its bit.
-Release 1.1 reads version 2. To change a bit in a later revision, its net
-is moved from the pin of the cell that drives it to the pin of its twin, on
-Metal1 and the vias and wires above, and the twin that was used is left
-unloaded. No base layer changes.
+The version field of the IDCODE (bits 31 to 28) comes from the four pairs of
+tie cells below, each placed beside the TAP logic that captures its bit.
+Release 1.1 reads version 2 and release 1.2 version 3. To change a bit in a
+later revision, its net is moved from the pin of the cell that drives it to
+the pin of its twin, on Metal1 and the vias and wires above, and the twin
+that was used is left unloaded. No base layer changes.
 
-The pairs in the layout of run 011 are listed below, from the same table.
+The pairs in the layout of run 012 are listed below, from the same table.
 
 ==========  ============================================  ================  ==============  =======  ======
 IDCODE bit  Instance                                      Cell              Use             X (um)   Y (um)
 ==========  ============================================  ================  ==============  =======  ======
-28          ``u_core.u_jtag_tap.u_revision.u_bit0_high``  ``sg13g2_tiehi``  spare           1794.24  820.26
-28          ``u_core.u_jtag_tap.u_revision.u_bit0_low``   ``sg13g2_tielo``  drives the TAP  1792.32  820.26
+28          ``u_core.u_jtag_tap.u_revision.u_bit0_high``  ``sg13g2_tiehi``  drives the TAP  1794.24  820.26
+28          ``u_core.u_jtag_tap.u_revision.u_bit0_low``   ``sg13g2_tielo``  spare           1792.32  820.26
 29          ``u_core.u_jtag_tap.u_revision.u_bit1_high``  ``sg13g2_tiehi``  drives the TAP  1795.68  816.48
 29          ``u_core.u_jtag_tap.u_revision.u_bit1_low``   ``sg13g2_tielo``  spare           1797.60  816.48
 30          ``u_core.u_jtag_tap.u_revision.u_bit2_high``  ``sg13g2_tiehi``  spare           1788.48  812.70
@@ -958,6 +981,58 @@ IDCODE bit  Instance                                      Cell              Use 
 31          ``u_core.u_jtag_tap.u_revision.u_bit3_high``  ``sg13g2_tiehi``  spare           1776.96  816.48
 31          ``u_core.u_jtag_tap.u_revision.u_bit3_low``   ``sg13g2_tielo``  drives the TAP  1775.04  816.48
 ==========  ============================================  ================  ==============  =======  ======
+
+Release 1.2 is the first metal-only revision of this layout (CR-27). The
+revision stage (``flow/revision.tcl``) reads release 1.1's final database,
+rebuilt from release 1.1's own commit with every stage input hash equal to
+run 011's (``make base``), and makes the change as follows:
+
+1. It finds the threshold flops by their register names. Each bit whose
+   reset value goes from 1 to 0 (bits 15 to 11) is held inverted in a flop
+   that resets to 0, so the flop takes an inverter at D and its old loads
+   take one at Q. The flop then holds the bit itself and resets it to 0.
+   Its chain successor moves to the flop's own output, so the chain length
+   and order stay as they were.
+2. Each inverter is the nearest free spare that inverts: an ``inv_2``, a
+   ``nor2_2`` or an ``a21oi_2`` whose other inputs stay on the cluster's
+   low tie. A need with no such spare within 300 um stops the stage.
+3. It moves the load of IDCODE bit 28 from its low tie to the high twin.
+4. The changed nets lose their wires, global routing gives them guides in
+   incremental mode, and the detailed router routes them among the
+   existing wires. No cell is added, moved, resized or removed, fill and
+   decap cells included.
+5. The final stage, fill and GDS run as in a full build, and
+   ``make mask-list`` compares the GDS with release 1.1's layer by layer.
+
+The stage writes its change list into ``revision_changes.rst`` of the
+reports folder, and the list of run 012 is kept in the run records. The
+five flops whose stored value the revision inverts are named in the chain
+description of the hand-off folder with their chain and position
+(section 6.4). The spare map of the hand-off folder lists the cells in
+use in each cluster.
+
+Run 012 used ten spares of ``spare_15``, ``spare_20`` and ``spare_21``, 73
+to 200 um from their flops. The 26 changed nets grew from 855 um to
+3,222 um of wire, and the router moved five more nets to clear spacing to
+the new wires. The sign-off command's ``frozen`` check found no cell added,
+removed, resized or moved, base layers, pins, pin order, outline and clock
+tree unchanged, and 31 nets rerouted. The masks that the revision changes
+are listed below, from ``make mask-list`` on run 012. No layer below
+Metal1 and none of the top metals differs.
+
+=======================  =========================================
+Mask                     Layers in the GDS
+=======================  =========================================
+Metal1                   8/0
+Via1                     19/0
+Metal2                   10/0, fill 10/22
+Via2                     29/0
+Metal3                   30/0, fill 30/22
+Via3                     49/0
+Metal4                   50/0, fill 50/22
+Via4                     66/0
+Metal5                   67/0, fill 67/22
+=======================  =========================================
 
 9 Decoupling
 ============
@@ -970,13 +1045,13 @@ each decap cell back only in its own place, and plain fill into any other
 gap, because a decap cell in a new place could meet a routed Metal1 wire.
 The figures of run 011 are listed below.
 
-=================  ======  ===========  =================  =================
-Cell               Cells   Area (um2)   Capacitance (pF)   Leakage (uW)
-=================  ======  ===========  =================  =================
-``sg13g2_decap_8`` 25,915  329,141      919 (35.47 fF)     20.5 (0.791 nW)
-``sg13g2_decap_4`` 8,180   59,367       147 (17.92 fF)     3.2 (0.396 nW)
-Total              34,095  388,508      1,066              23.7
-=================  ======  ===========  =================  =================
+==================  ======  ===========  =================  =================
+Cell                Cells   Area (um2)   Capacitance (pF)   Leakage (uW)
+==================  ======  ===========  =================  =================
+``sg13g2_decap_8``  25,915  329,141      919 (35.47 fF)     20.5 (0.791 nW)
+``sg13g2_decap_4``  8,180   59,367       147 (17.92 fF)     3.2 (0.396 nW)
+Total               34,095  388,508      1,066              23.7
+==================  ======  ===========  =================  =================
 
 The figures are at the typical corner, with each cell's own figure in
 brackets. At the slow corner the decap cells add 1,015 pF and 5.9 uW, and at

@@ -16,7 +16,8 @@ total negative slack. Runs 007, 008 and 010 give the sign-off command's
 figures of the whole run: the worst register setup in ``func`` at the slow
 corner, the worst hold of every mode and corner and the DRC count, with
 the flow's final standard-cell area. Run 009 was stopped at the clock-tree
-stage.
+stage. Run 012 gives the same figures for the metal-only revision of run
+011's layout (release 1.2).
 
 =====  ========  =================  =========  ==========  =========  =========  ========  ===========  ===================================
 Run    Commit    Stage reached      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC       Area (um2)   Record
@@ -32,4 +33,5 @@ Run    Commit    Stage reached      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  
 009    6105c88   clock trees        n/a        n/a         n/a        n/a        n/a       n/a          ``008_release_attempt.rst``
 010    d98658a   sign-off           +0.388     0.000       +0.044     0          0         640,681      ``010_release.rst``
 011    f66cbf4   sign-off           +0.120     0.000       +0.041     0          0         652,039      ``011_release.rst``
+012    e2d8ea1   revision sign-off  +0.130     0.000       +0.044     0          0         652,039      ``012_revision.rst``
 =====  ========  =================  =========  ==========  =========  =========  ========  ===========  ===================================
