@@ -409,24 +409,25 @@ OWN_CHECKS := monitor-margin check-floorplan check-macro-observe test-final test
               check-top-layer check-scan-enable mask-list
 SIGNOFF_LOG := $(BUILD_DIR)/logs/signoff.log
 
-# The whole release run ends on the open rows, so the faults marked for a
-# release are planted in a release run of the faults check alone, beside the
-# main run (CR-30)
-RELEASE_FAULTS_LOG := $(BUILD_DIR)/logs/signoff_release_faults.log
+# Only a release run plants the faults marked for a release. It takes no
+# --only, so it runs whole, beside the main run and into a folder of its own
+# (CR-30). Its verdict fails on the open rows, so make signoff judges its
+# faults check alone.
+RELEASE_LOG := $(BUILD_DIR)/logs/signoff_release.log
 
 signoff: handoff synth
 	@failed=""; \
 	signoff run signoff/shrikebill.toml -j $(THREADS) --record > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
-	signoff run signoff/shrikebill.toml --release --only faults -j 3 --out build/signoff/release_faults \
-	    > $(RELEASE_FAULTS_LOG) 2>&1 & faults_pid=$$!; \
+	signoff run signoff/shrikebill.toml --release -j 3 --out build/signoff/release \
+	    > $(RELEASE_LOG) 2>&1 & release_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	cat $(SIGNOFF_LOG); \
-	wait $$faults_pid || failed="$$failed release-faults"; \
-	cat $(RELEASE_FAULTS_LOG); \
-	grep -q "^PASS  *faults" $(RELEASE_FAULTS_LOG) || failed="$$failed release-faults"; \
+	wait $$release_pid || true; \
+	cat $(RELEASE_LOG); \
+	grep -q "^PASS  *faults" $(RELEASE_LOG) || failed="$$failed release-faults"; \
 	$(CHECK_HANDOFF) || failed="$$failed check-handoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "sign-off and own checks passed"
