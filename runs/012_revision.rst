@@ -242,36 +242,29 @@ The own checks ran from the same ``make signoff`` on the final layout and
 netlist, and all passed. ``make signoff`` ended with "failed:
 release-faults", because its release line was refused (section 2).
 
-==========================================  =====================================
-Check                                       Result
-==========================================  =====================================
-Monitor margin (model)                      pass, valid peak 1,447 against 2,047,
-                                            clipped input muted on sample 11
-Floorplan, release 1.1's placement          44 of 44, 53.7% of the L, 35 spare
-                                            clusters, 1.16%, four revision pairs
-Macro input observation, reference netlist  18 of 18 faults in their flops; 190
-                                            buffers on 155 paths below the
-                                            observers' branch points (CR-31)
-Scan chains, final database                 8 chains, 3,982 cells, 12 latches,
-                                            five flops named as revised
-``make test-final`` (zero delay)            passed, IDCODE 0x3EC00001, clean
-                                            session and nine forced faults each
-                                            on its own macro
-``make test-sdf`` (slow and fast)           scan, BIST and TAP pass at both
-                                            corners
-``make bench-random``                       60 of 60 runs from random state
-Reset, RTL, synthesized, final netlist      pass
-Skew                                        0.581 ns worst (clk, shift and
-                                            capture, slow), tck 0.235 ns
-Hold cells                                  2.46% of cell area
-Top layer                                   38 port pins, 0 signal shapes above
-                                            Metal5
-Scan enable window, 4 to 12 ns              pass at slow and fast
-Mask list                                   pass, 13 back-end layers differ, no
-                                            front-end layer
-``make check-handoff``                      pass, flat slack equal to sign-off's
-                                            in all 20 figures
-==========================================  =====================================
+==================================  ==========================  ====================================
+Check                               Run 011                     Run 012
+==================================  ==========================  ====================================
+Monitor margin (model)              not run                     pass, peak 1,447 against 2,047,
+                                                                clipped input muted on sample 11
+Floorplan                           44 of 44, 53.7% of the L    44 of 44, 53.7% of the L (release
+                                                                1.1's placement)
+Macro input observation             18 of 18; 190 buffers on    18 of 18; 190 buffers on 155 paths
+                                    155 paths                   (CR-31)
+Scan chains, final database         8 chains, 3,982 cells, 12   the same, five flops named as
+                                    latches                     revised
+``make test-final`` (zero delay)    pass, IDCODE 0x2EC00001     pass, IDCODE 0x3EC00001
+``make test-sdf`` (slow and fast)   pass                        pass
+``make bench-random``               45 of 45 runs               60 of 60 runs (three new tests)
+Reset, RTL, synthesized, final      pass                        pass
+Skew, worst (clk, shift, slow)      0.581 ns, tck 0.235 ns      0.581 ns, tck 0.235 ns
+Hold cells                          2.46%                       2.46%
+Top layer                           38 port pins, 0 signal      38 port pins, 0 signal shapes
+                                    shapes
+Scan enable window, 4 to 12 ns      pass at slow and fast       pass at slow and fast
+Mask list                           not run                     pass, 13 back-end layers differ
+``make check-handoff``              pass, 20 of 20 equal        pass, 20 of 20 equal
+==================================  ==========================  ====================================
 
 The reference netlist of ``make test-final`` and ``make check-macro-observe``
 is release 1.1's scanned netlist with the revision's edits, made by the
