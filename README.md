@@ -27,9 +27,15 @@ bits 15 to 11, and the version tie of bit 28 moved to its twin. No cell is
 added, moved, resized or removed. Every figure below comes from run 012
 (`runs/012_revision.rst`), made by `make signoff` at commit e2d8ea1 on 8
 threads with an empty home folder, and the hand-off manifest names that
-commit, clean. The sign-off command ends in SIGNOFF OPEN on the `routing:top_layer` `tool:` row alone, with 30 checks passing, `frozen` among them, and every own check, `make test-final`, `make test-sdf` and `make check-handoff` pass on the same build. The commits after e2d8ea1 change documents, run
-records and the line of `make signoff` that starts the release run (section
-2 of the run record); CI passes on a clean clone with an empty home folder.
+commit, clean. The sign-off command ends in SIGNOFF OPEN on the
+`routing:top_layer` `tool:` row alone, with 30 checks passing, `frozen`
+among them, and every own check, `make test-final`, `make test-sdf` and
+`make check-handoff` pass on the same build. The line of `make signoff` that
+was to plant the release faults gave the command `--release --only faults`,
+which it refuses, so the release run was started by hand beside it (section
+2 of the run record). The commits after e2d8ea1 change documents, run
+records and that line. CI passes on a clean clone of 9283552 with an empty
+home folder.
 
 Changed from release 1.1:
 
