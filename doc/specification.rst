@@ -317,8 +317,8 @@ Replay cases of the testbench               1,290       ``hold_path``, sample 52
 
 The reset threshold is 1.41 times the highest of these. An input held at full
 scale in I and Q (+2047 or -2048 in both) takes P >> 8 over the threshold on
-its 11th sample after reset or after a datapath reset, with or without
-adaptation, so the mute flag sets at that sample's update and the output is
+its 11th sample after reset or after a datapath reset, at the reset
+settings, so the mute flag sets at that sample's update and the output is
 zero from the 12th sample on. The muted output gives the taps nothing to
 adapt to, and P >> 8 settles at 4,093 to 4,095, twice the threshold. A
 threshold above 4,095 would never mute such an input.
