@@ -309,11 +309,11 @@ reason = "BIST done and fail levels into tck through a two-flop synchronizer"
 # CR-18). A clean run takes about an hour with one BIST run at a time.
 [[fault]]
 name    = "scan_outputs_tied"
-build   = "tclsh tests/faults/scan_outputs_tied.tcl"
+build   = "tclsh tests/faults/scan_outputs_tied.tcl build/base_1.1/build/shrikebill/synth/1_synth.v"
 command = "make test-final CHECK_ONLY=1 THREADS=1 BIST_JOBS=1"
 says    = "mismatches, 0 strobes with dac_data[11:8] not 0"
 needs   = ["build/shrikebill/final/final.odb", "build/shrikebill/final/final.v", "build/shrikebill/scanned.v",
-           "build/shrikebill/synth/1_synth.v"]
+           "build/base_1.1/build/shrikebill/synth/1_synth.v"]
 release = true
 
 # The clean run of the macro input observation takes about 15 minutes

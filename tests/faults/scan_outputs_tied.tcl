@@ -7,9 +7,11 @@
 # Scan stitching hands each scan output placeholder's loads to the last cell
 # of its chain. Tying those pins back to 0 gives a final netlist that looks
 # like one without chains. The pins are found on the placeholder nets of the
-# synthesized netlist, since instance names survive to the final netlist.
+# synthesized netlist that the layout was built from, since instance names
+# survive to the final netlist. A metal revision's layout comes from release
+# 1.1's synthesis, which the first argument names.
 
-set synthesized build/shrikebill/synth/1_synth.v
+set synthesized [expr {$argc > 0 ? [lindex $argv 0] : "build/shrikebill/synth/1_synth.v"}]
 set netlist     build/shrikebill/final/final.v
 
 proc read_text {path} {
