@@ -650,7 +650,9 @@ The findings are listed below.
        release run, which takes no ``--only``, so ``make signoff`` starts a
        whole release run beside the main run and judges its ``faults``
        check.
-     - sign-off ``faults`` with ``--release`` in run 012
+     - sign-off ``faults`` with ``--release`` in run 012, which caught
+       ``observer_input_tied`` and could not build ``scan_outputs_tied``
+       (its script is fixed since; open)
    * - CR-31
      - The open row ``macro_functional_inputs`` still counted run 010's
        scanned netlist.

@@ -233,7 +233,20 @@ run now also holds the three runaway and workload tests (CR-27).
 
 The release run (CR-30): the command refuses ``--only`` with ``--release``,
 so a whole release run was started beside the main run (section 2).
-@@release
+Its ``faults`` check planted the three faults marked for a release beside
+the other thirteen. ``observer_input_tied`` was caught: the macro input
+observation saw 17 of 18 faults. ``sdf_scan_clock_to_q`` was still running when this record was written: its clean run passed, and its faulted run had passed the slow and fast BIST and the slow scan run. The build of
+``scan_outputs_tied`` failed ("no pin A on _51457_ in
+build/shrikebill/final/final.v"): its damage script looked for the chain
+ends by their gate names in the synthesized netlist of the build folder,
+which in release 1.2 is the changed RTL's synthesis, whose gate names
+differ from those of release 1.1's synthesis that the revised layout holds.
+The release run's ``faults`` check therefore cannot pass in run 012, and
+CR-30 stays open for that fault. Commit 70e94e2 makes the script read the
+layout's own synthesis (release 1.1's). On run 012's final netlist it then
+tied the eight chain ends, and the scan capture of ``make test-final``
+failed with 1,723 mismatches and the message that the fault expects, run
+by hand outside the sign-off command. No release run has planted it since.
 
 6 Own checks and production test
 ================================
@@ -377,7 +390,8 @@ among the ``clk`` pins that the new wires delay (section 4).
 The release run of the sign-off command was started by hand beside the
 main run, since ``make signoff`` gave the command a combination that it
 refuses; the commit after e2d8ea1 fixes that line, and no ``make signoff``
-has run with it. The own monitor-margin check has no planted fault in the
+has run with it. The fault ``scan_outputs_tied`` has not been planted by
+the command on release 1.2 (section 5). The own monitor-margin check has no planted fault in the
 sign-off configuration; it was seen to fail on thresholds of 0x0400 (every
 valid run mutes) and 0x0FFF (no clipped input mutes). ``make base`` was
 seen to fail on one changed digit of a database hash, outside this run.

@@ -34,8 +34,8 @@ among them, and every own check, `make test-final`, `make test-sdf` and
 was to plant the release faults gave the command `--release --only faults`,
 which it refuses, so the release run was started by hand beside it (section
 2 of the run record). The commits after e2d8ea1 change documents, run
-records and that line. CI passes on a clean clone of 9283552 with an empty
-home folder.
+records, that line and the damage script of one planted fault. CI passes on
+a clean clone of 70e94e2 with an empty home folder.
 
 Changed from release 1.1:
 
@@ -59,8 +59,7 @@ Closed for the release:
   against the changed RTL, and DRC with density, LVS, antennas, electrical
   limits, clocks, crossings, power and IR drop passing in the sign-off
   command;
-- the planted faults of every own check, the three marked for a release
-  among them (CR-30);
+- the planted faults of every own check in the main run (13 of 13);
 - production test on the revised netlist with zero delay and with the
   layout's delays at both corners, and the hand-off views read back.
 
@@ -71,6 +70,13 @@ Open, each with its row:
   where the bond wires land, and the sign-off command counts them against
   the Metal5 routing limit. `make check-top-layer` stands in for it and
   passes on run 012.
+- CR-30 in part. The release run planted the three faults marked for a
+  release. `observer_input_tied` was caught, `sdf_scan_clock_to_q` was
+  still running at landing, and `scan_outputs_tied` could not be built,
+  because its damage script read the changed RTL's synthesis instead of
+  the layout's. Commit 70e94e2 fixes the script, and the fault then fails
+  the scan capture of `make test-final`, run by hand, but no release run
+  has planted it since.
 - `macro_functional_inputs` in `signoff/pending`, the project's own row.
   Scan observes every functional SRAM input at the observers (CR-4), but
   not the 190 buffers on 155 paths between their branch points and the
@@ -112,7 +118,7 @@ another source.
 | Coverage | 90% of lines and branches | 99.5% and 97.3% | 012 |
 | Mutants | 85% of all, 70% of control | 90.0% and 95.0% | 012 |
 | Gate-level bench, synthesized and final netlists | every run from four starts | 24 of 24 | 012 |
-| Planted faults | each caught | 13 of 13 in the main run; the release run, which plants the three marked for a release as well, is in the run record | 012 |
+| Planted faults | each caught | 13 of 13 in the main run; in the release run `observer_input_tied` caught, `scan_outputs_tied` not built (CR-30), `sdf_scan_clock_to_q` still running at landing | 012 |
 | Skew within a domain | 0.6 ns | 0.581 ns worst (clk in shift and capture, slow corner, the pair of run 011), tck 0.235 ns (own script, extracted); sign-off's clock_skew figure, which it does not judge, reads 1.031 ns and counts the clock switches' enable flops (integration notes, section 3.6) | 012 |
 | Hold cells | under 8% of cell area | 2.46% (own script) | 012 |
 | Spare cells | about 1% of cell area | 35 clusters, 490 cells, 1.16%, no row point over 290 um from one (own floorplan check); 10 in use | 012 |
@@ -144,12 +150,12 @@ and its acceptance test over seeds 1 to 32 (`make acceptance`); the RTL at
 12 active taps; the five mode constraints; the flow from synthesis to GDS
 with seal ring, fill, decoupling and spare cells, the ECO stage on the
 routed database and the metal-only revision stage; the findings of
-`doc/design_review.rst` up to CR-31, but the two rows above; the
+`doc/design_review.rst` up to CR-31, but the open items above; the
 production-test simulations of the final netlist with zero delay and with
 the layout's delays; the hand-off views and their read-back; the
 integration notes and tester description; release 1.2.
 
-Open: the two rows above. The testbench's selection runs use stimulus seeds
+Open: the two rows and CR-30 in part, above. The testbench's selection runs use stimulus seeds
 1, 1 and 2 and are held to the model sample by sample, while the guaranteed
 acquisition and depth come from the model over seeds 1 to 32, as review row
 CR-2 gives, so no open item remains there. The bench's runs take about 41 s
