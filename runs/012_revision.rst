@@ -235,7 +235,7 @@ The release run (CR-30): the command refuses ``--only`` with ``--release``,
 so a whole release run was started beside the main run (section 2).
 Its ``faults`` check planted the three faults marked for a release beside
 the other thirteen. ``observer_input_tied`` was caught: the macro input
-observation saw 17 of 18 faults. ``sdf_scan_clock_to_q`` was still running when this record was written: its clean run passed, and its faulted run had passed the slow and fast BIST and the slow scan run. The build of
+observation saw 17 of 18 faults. ``sdf_scan_clock_to_q`` was caught: ``make test-sdf`` failed in the slow scan run with 46 shift mismatches. The build of
 ``scan_outputs_tied`` failed ("no pin A on _51457_ in
 build/shrikebill/final/final.v"): its damage script looked for the chain
 ends by their gate names in the synthesized netlist of the build folder,
@@ -246,7 +246,14 @@ CR-30 stays open for that fault. Commit 70e94e2 makes the script read the
 layout's own synthesis (release 1.1's). On run 012's final netlist it then
 tied the eight chain ends, and the scan capture of ``make test-final``
 failed with 1,723 mismatches and the message that the fault expects, run
-by hand outside the sign-off command. No release run has planted it since.
+by hand outside the sign-off command. No release run has planted it since. The release run ended as below,
+after 7,121 s in its faults check.
+
+::
+
+   ERROR faults       15 of 16 items passed, 7121 s
+   SIGNOFF FAIL shrikebill (not signed off): 30 passed; failed: routing,
+     faults; not applicable: rebuilt, levels
 
 6 Own checks and production test
 ================================

@@ -71,12 +71,11 @@ Open, each with its row:
   the Metal5 routing limit. `make check-top-layer` stands in for it and
   passes on run 012.
 - CR-30 in part. The release run planted the three faults marked for a
-  release. `observer_input_tied` was caught, `sdf_scan_clock_to_q` was
-  still running at landing, and `scan_outputs_tied` could not be built,
-  because its damage script read the changed RTL's synthesis instead of
-  the layout's. Commit 70e94e2 fixes the script, and the fault then fails
-  the scan capture of `make test-final`, run by hand, but no release run
-  has planted it since.
+  release. `observer_input_tied` and `sdf_scan_clock_to_q` were caught,
+  and `scan_outputs_tied` could not be built, because its damage script
+  read the changed RTL's synthesis instead of the layout's. Commit 70e94e2
+  fixes the script, and the fault then fails the scan capture of `make
+  test-final`, run by hand, but no release run has planted it since.
 - `macro_functional_inputs` in `signoff/pending`, the project's own row.
   Scan observes every functional SRAM input at the observers (CR-4), but
   not the 190 buffers on 155 paths between their branch points and the
@@ -118,7 +117,7 @@ another source.
 | Coverage | 90% of lines and branches | 99.5% and 97.3% | 012 |
 | Mutants | 85% of all, 70% of control | 90.0% and 95.0% | 012 |
 | Gate-level bench, synthesized and final netlists | every run from four starts | 24 of 24 | 012 |
-| Planted faults | each caught | 13 of 13 in the main run; in the release run `observer_input_tied` caught, `scan_outputs_tied` not built (CR-30), `sdf_scan_clock_to_q` still running at landing | 012 |
+| Planted faults | each caught | 13 of 13 in the main run; 15 of 16 in the release run: `observer_input_tied` and `sdf_scan_clock_to_q` caught, `scan_outputs_tied` not built (CR-30) | 012 |
 | Skew within a domain | 0.6 ns | 0.581 ns worst (clk in shift and capture, slow corner, the pair of run 011), tck 0.235 ns (own script, extracted); sign-off's clock_skew figure, which it does not judge, reads 1.031 ns and counts the clock switches' enable flops (integration notes, section 3.6) | 012 |
 | Hold cells | under 8% of cell area | 2.46% (own script) | 012 |
 | Spare cells | about 1% of cell area | 35 clusters, 490 cells, 1.16%, no row point over 290 um from one (own floorplan check); 10 in use | 012 |
