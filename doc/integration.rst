@@ -1034,22 +1034,23 @@ holds plain fill. They are placed before detailed routing, so the router
 sees their Metal1. After routing, an edit that needs the fill out puts
 each decap cell back only in its own place, and plain fill into any other
 gap, because a decap cell in a new place could meet a routed Metal1 wire.
-The figures of run 011 are listed below.
+The figures of run 013 (release 2.0) are listed below.
 
 ==================  ======  ===========  =================  =================
 Cell                Cells   Area (um2)   Capacitance (pF)   Leakage (uW)
 ==================  ======  ===========  =================  =================
-``sg13g2_decap_8``  25,915  329,141      919 (35.47 fF)     20.5 (0.791 nW)
-``sg13g2_decap_4``  8,180   59,367       147 (17.92 fF)     3.2 (0.396 nW)
-Total               34,095  388,508      1,066              23.7
+``sg13g2_decap_8``  27,364  347,545      971 (35.47 fF)     21.6 (0.791 nW)
+``sg13g2_decap_4``  8,357   60,652       150 (17.92 fF)     3.3 (0.396 nW)
+Total               35,721  408,197      1,120              25.0
 ==================  ======  ===========  =================  =================
 
 The figures are at the typical corner, with each cell's own figure in
-brackets. At the slow corner the decap cells add 1,015 pF and 5.9 uW, and at
-the fast corner 1,108 pF and 88.1 uW. Plain fill takes the 22,395 gaps too
-narrow for a decap cell (60,336 um2). Detailed routing saw 34,116 decap
-cells, and the ECO of run 011 left out 20 of them, whose places its 14 new
-cells took.
+brackets. At the slow corner the decap cells add 1,067 pF and 6.2 uW, and at
+the fast corner 1,165 pF and 92.6 uW. Plain fill takes the gaps too narrow
+for a decap cell (23,850 cells, 64,202 um2). The ECO of run 013 put back
+35,722 decap cells and left out 11, whose places its new cells took. The
+totals are the cell counts of the final stage's report times the figures
+of ``make decap-figures``, and so estimates.
 
 The capacitance of each cell is the small-signal capacitance between VDD
 and VSS at its supply, from an AC analysis of the kit's cell netlist with

@@ -1165,12 +1165,13 @@ workload the worst drop is 0.71% by sign-off and 0.75% with the bus, against
 --------------
 
 Decap cells fill every gap in the rows that takes one, so the rails carry
-on-die capacitance wherever there is no logic. With the 62 mW of the
-workload at 1.2 V the core draws about 47 mA on average, and the clock edges
-draw its charge in bursts. The 34,095 decap cells of run 011 hold about
-1.07 nF between VDD and VSS at the typical corner, an estimate from the
-cells' netlists and the kit's transistor models (``make decap-figures``),
-and add 23.7 uW of leakage there. The capacitance of the logic's own wells
+on-die capacitance wherever there is no logic. With the 64.04 mW of the
+workload in run 013, 59.4 mW of it outside the pads, the core draws about
+49 mA on average at 1.2 V, and the clock edges draw its charge in bursts.
+The 35,721 decap cells of run 013 (release 2.0) hold about 1.12 nF between
+VDD and VSS at the typical corner, an estimate from the cells' netlists
+and the kit's transistor models (``make decap-figures``), and add 25.0 uW
+of leakage there. The capacitance of the logic's own wells
 and gates comes on top and was not extracted.
 
 10 Budgets

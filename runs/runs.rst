@@ -17,9 +17,9 @@ figures of the whole run: the worst register setup in ``func`` at the slow
 corner, the worst hold of every mode and corner and the DRC count, with
 the flow's final standard-cell area. Run 009 was stopped at the clock-tree
 stage. Run 012 gives the same figures for the metal-only revision of run
-011's layout (release 1.2). Run 013 (release 2.0) gives the flow's own
-extracted figures after the ECO, since its sign-off had not ended when the
-row was written.
+011's layout (release 1.2), and run 013 the same for release 2.0, built
+from the RTL, whose stages ran at 58b2745 and whose ``make signoff`` ran
+at 7da7b3b.
 
 =====  ========  =================  =========  ==========  =========  =========  ========  ===========  ===================================
 Run    Commit    Stage reached      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC       Area (um2)   Record
@@ -36,5 +36,5 @@ Run    Commit    Stage reached      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  
 010    d98658a   sign-off           +0.388     0.000       +0.044     0          0         640,681      ``010_release.rst``
 011    f66cbf4   sign-off           +0.120     0.000       +0.041     0          0         652,039      ``011_release.rst``
 012    e2d8ea1   revision sign-off  +0.130     0.000       +0.044     0          0         652,039      ``012_revision.rst``
-013    58b2745   ECO, extracted     +0.348     0.000       +0.062     0          not run   699,130      ``013_release.rst``
+013    7da7b3b   sign-off           +0.348     0.000       +0.062     0          0         699,130      ``013_release.rst``
 =====  ========  =================  =========  ==========  =========  =========  ========  ===========  ===================================

@@ -1,16 +1,16 @@
 name,figure,value
 shrikebill,bench_latency_ns,546.88
 shrikebill,bench_throughput_ksps,9142.8
-shrikebill,cell_area_um2,662675
-shrikebill,core_area_um2,2.12699e+06
-shrikebill,die_area_um2,5.59322e+06
-shrikebill,excepted_endpoints,1060
+shrikebill,cell_area_um2,710147
+shrikebill,core_area_um2,2.20478e+06
+shrikebill,die_area_um2,5.63113e+06
+shrikebill,excepted_endpoints,1056
 shrikebill,exceptions,36
-shrikebill,hold_slack_ns,0.043679
+shrikebill,hold_slack_ns,0.061523
 shrikebill,max_delays_ns,68
 shrikebill,period_ns,8.51
-shrikebill,power_mw,63.0406
-shrikebill,setup_slack_ns,0.080551
-shrikebill,synth_cells,49466
-shrikebill,timed_endpoints,61022
-shrikebill,wire_length_um,2.15349e+06
+shrikebill,power_mw,64.0357
+shrikebill,setup_slack_ns,0.16083
+shrikebill,synth_cells,50102
+shrikebill,timed_endpoints,61932
+shrikebill,wire_length_um,2.38858e+06
