@@ -50,14 +50,22 @@ chain 0).
 
 Run 013 is ``make signoff`` on 8 threads with an empty home folder, from
 an empty build folder. Its stages from synthesis to the timing ECO ran by
-``make eco`` at 58b2745, started at 01:55 UTC, and ``make signoff`` then
-started at b48d905, where every stage reported its inputs unchanged. The
-commits between the two change documents, run records and own scripts
-that no stage reads. ``make signoff`` ran with ``BIST_JOBS=5`` and
-``SDF_JOBS=4``, so that the own checks' simulations use more of the
-machine. An earlier start at 76eab14 stopped in the scan stage (section 1),
-and one at 858569c was stopped after global routing, when the flow changes
-of CR-34 and CR-35 were ready. Neither is part of run 013.
+``make eco`` at 58b2745, started at 01:55 UTC on 26 December. ``make
+signoff`` first started at b48d905, where every stage reported its inputs
+unchanged, and was stopped at 05:30 UTC by the end of a working session,
+with the sign-off command's ``drc``, ``faults`` and release run and the
+later own checks unfinished. It started again at 7da7b3b at 05:47 UTC, in
+the same build folder with a new empty home folder, and every stage from
+synthesis to the views again reported its inputs unchanged, so no database
+of the run was rebuilt. The figures of section 7 come from this second
+start, whose hand-off manifest names 7da7b3b. The commits between 58b2745
+and 7da7b3b change documents, run records, own scripts that no stage reads
+and the IR feed points of the sign-off configuration (section 7). ``make
+signoff`` ran with ``BIST_JOBS=5`` and ``SDF_JOBS=4``, so that the own
+checks' simulations use more of the machine. An earlier start at 76eab14
+stopped in the scan stage (section 1), and one at 858569c was stopped
+after global routing, when the flow changes of CR-34 and CR-35 were ready.
+Neither is part of run 013.
 
 The stage times are listed below.
 
@@ -94,6 +102,17 @@ shift and capture      +0.073      -0.002          +0.161
 hold, slow             +0.234      +0.167          +0.220
 hold, fast             +0.050      +0.052          +0.062
 =====================  ==========  ==============  ===============
+
+The floorplan changed in one way: the core is sized by the same rule as
+before (specification, section 8.4), and the cells of CR-33 made it seven
+rows larger, so the notch grew with it and the die by 8 um to 2,373 um.
+The change was judged on the placement and global-route pictures of the
+run, ``runs/placed_013.png`` and ``runs/route_global_013.png``, which
+``flow/place.tcl`` and ``flow/global_route.tcl`` write (scaled to 1,000
+pixels by ImageMagick for the record): the macros keep their order and
+their edges, the straps their pitch, and global routing reported no
+congested cell. The layout picture is ``runs/final_013.png``, written by
+``flow/final.tcl``.
 
 Global routing found no congested cell. Detailed routing ended with no
 router violation and no antenna violation. The ECO added 9 cells, resized
@@ -191,6 +210,31 @@ shift, capture     ``u_conv_if.capture_q[11]``, a falling-edge flop     +0.161
 hold, every mode   fast corner                                          +0.062
 =================  ===================================================  ========
 
+The parts of the worst ``func`` path in sign-off's report of run 013
+(``slack``, func, slow corner) are listed below, in ns. The macro's read
+clock comes through nine ``clock_delay`` buffers, which the branch
+balancing of ``flow/cts.tcl`` puts ahead of a branch to bring it to the
+centre of the register tree, and the last of them, a ``sg13g2_buf_2``,
+drives the branch's six pins with 102 fF, so the read clock
+reaches ``B_CLK`` 0.353 ns after the capture flop's clock does, on a slew
+of 0.446 ns, ahead of an access time of 7.056 ns. The data then takes two
+buffers and 0.28 ns to the flop. What limits the aim is therefore the
+macro's read-clock branch, not its data wire: an earlier and sharper
+``B_CLK`` on ``dl_copy[2]`` would give the path the 0.040 ns that it
+lacks, at the cost of hold margin on the macro's write inputs, which was
+not measured. No build tried it.
+
+=========================================================  ========
+Part of the path                                           ns
+=========================================================  ========
+Launch clock at ``dl_copy[2]`` ``B_CLK`` (slew 0.446)      2.761
+Access, ``B_CLK`` to ``B_DOUT[23]``                        7.056
+Output buffer and detour buffer, wire to the flop          0.277
+Capture clock at ``read_data[23]`` (period 8.51 added)     10.918
+Uncertainty, pessimism removed, setup time                 -0.476
+Slack                                                      +0.348
+=========================================================  ========
+
 6 Clock skew and trunk rule (CR-35)
 ===================================
 
@@ -221,39 +265,144 @@ seen in such a revision, which run 013 does not make.
 7 Sign-off and own checks
 =========================
 
-The sign-off command's main run had reported the checks below by 05:15
-UTC, 41 minutes in. ``drc``, ``faults`` and ``record`` were still running,
-and so was the release run beside it.
+7.1 Sign-off command
+--------------------
+
+The sign-off command's main run at 7da7b3b (section 2) ran on 8 processes
+from 05:48 to 07:25 UTC and ended as below.
+
+::
+
+   SIGNOFF OPEN shrikebill (not signed off): 29 passed; open: routing;
+     not applicable: frozen, rebuilt, levels, record
 
 =============  =========================================================
 Result         Checks
 =============  =========================================================
-PASS           lock, design, size, structure, antenna, equiv, placement,
-               bench, crossings, coverage, parasitics, electrical, slack
-               (105 of 105), corners, grid, clocks (43 of 43),
-               constrained, exceptions, sdc, power, macros, rtl, gatesim
-               (24 of 24), lvs (27 of 27), mutants
+PASS           lock, design, size, structure, equiv, placement, antenna,
+               bench (18 of 18), crossings (22 of 22), coverage,
+               parasitics, electrical (46 of 46), grid, slack (105 of
+               105), corners, constrained, clocks (43 of 43), exceptions,
+               sdc, macros, power, rtl, ir, gatesim (24 of 24), lvs (27
+               of 27), mutants, drc (3 of 3, density included), goals,
+               faults (14 of 14; 3 more are planted only at a release)
 OPEN           routing, on the ``routing:top_layer`` ``tool:`` row alone
-ERROR          ir: two feed points of the configuration lay on no wire
-N/A            rebuilt, frozen (an all-layer revision freezes nothing)
+N/A            frozen (an all-layer revision freezes nothing), rebuilt,
+               levels, record (15 figures written to ``runs/signoff.csv``)
 =============  =========================================================
 
-The ``ir`` error came from the configuration. Its feed points were read off
-run 006's layout, and run 013's die is 8 um larger, so the straps of the
-north and east pads moved with it. Commit 385fad0 puts each point back on
-its strap, read from run 013's final database, and a run of ``power`` and
-``ir`` alone at that commit on run 013's build is given in section 8.
+The figures of the command that the run record and the README use are
+listed below, with run 012's beside them.
 
-The own checks ran one after another beside the command. ``make
-monitor-margin``, ``make bist-ports``, ``make check-floorplan`` (utilization
-53.8% of 1,195,526 um2) and ``make check-macro-observe`` (0 cells unread,
-18 of 18 capture faults seen) passed. ``make test-final`` passed on the final netlist at 05:28 UTC: the count,
-the chain trace, scan shift and capture against the scanned netlist, the
-clean TAP session with IDCODE 0x4EC00001, the nine sessions with a stuck
-read-data bit on each macro port, and the 42 BIST input faults behind the
-switches in seven sessions, one per path class and every ``test_mode``
-gate at 0 and at 1, each of which set its own macro's fail bit. ``make
-test-sdf`` and the later own checks were still to run.
+=====================================  ==================  ==================
+Figure                                 Run 012             Run 013
+=====================================  ==================  ==================
+Setup, func, slow                      +0.130 ns           +0.348 ns
+Setup, bist and tap, slow              +0.130 ns           +0.232 ns
+Setup, shift and capture, slow         +0.081 ns           +0.161 ns
+Setup, every mode, typical and fast    not listed          +1.213 ns, +1.778 ns
+Hold, every mode, slow                 not listed          +0.221 ns
+Hold, every mode, typical              not listed          +0.125 ns
+Hold, every mode, fast                 +0.044 ns           +0.062 ns
+Clock slew, typical, every mode        119 ps              82 ps (150 allowed)
+Power at the workload, typical         63.04 mW            64.04 mW
+Static drop, VDD and VSS               0.56% worst         0.663% and 0.565%
+                                                           (7.96 and 6.78 mV)
+Cells of the size check (93,000)       not listed          39,537, 4,081
+                                                           registers
+Synthesized cells (figure)             49,466              50,102
+Die area (goal 5,660,000 um2)          5,593,225 um2       5,631,129 um2
+Coverage, lines and branches           99.5%, 97.3%        99.5%, 97.6%
+Mutants, all and control               90.0%, 95.0%        90.0%, 90.0%
+Bench simulation time (40 s)           36.5 s              33.6 s
+Throughput, latency                    9,142.8 ksps,       9,142.8 ksps,
+                                       546.88 ns           546.88 ns
+=====================================  ==================  ==================
+
+The hold figures at the slow and typical corner are those of every mode,
+on the path from ``taps[11].coef[10]`` to the scan input of
+``taps[5].coef[11]``. The worst setup at the typical and fast corners is
+the ``tms`` input in ``func``, ``bist`` and ``tap`` (+1.938 ns and
++1.977 ns) and ``adc_data[11]`` in shift and capture. The synthesized cell
+count of the command (50,102) is its own count of the synthesized netlist;
+the synthesis stage's report gives 50,128.
+
+The routing check's five other items passed: no signal net open, no short,
+no router violation, no wire outside the die and no supply net above
+TopMetal2. Its ``top_layer`` item flags the 38 signal ports, the pins of
+the bond pads on TopMetal2, as in runs 005 to 012 (``signoff/pending``).
+``make check-top-layer`` on the final database found the 38 port pins and
+no signal wire or via shape above Metal5.
+
+The ``ir`` check passed in this run with the feed points of 385fad0. The
+first start at b48d905 had stopped it on two feed points that the larger
+die moved off their straps, since they were read off run 006's layout and
+run 013's die is 8 um larger.
+
+7.2 Release run
+---------------
+
+``make signoff`` started the release run of the sign-off command beside
+the main run, at the same commit and on the same build, into
+``build/signoff/release`` with 3 processes. It plants every fault, those
+marked for a release included, and ran from 05:48 to 10:36 UTC, 13,312 s
+of it in its ``faults`` check, whose serial production-test runs on the
+final netlist took most of the time. Its ``faults`` check passed 17 of 17:
+``scan_outputs_tied``, ``observer_input_tied`` and
+``sdf_scan_clock_to_q``, the three faults planted only at a release, were
+each caught, ``scan_outputs_tied`` by ``make test-final``'s scan shift.
+This closes CR-30 for release 2.0. ``make signoff`` judges the release
+run by its ``faults`` line alone, since a release run fails on any open
+row; it ended as below, with ``routing`` failing on the same 38 ports.
+
+::
+
+   PASS  faults       17 of 17 items passed, 13312 s
+   SIGNOFF FAIL shrikebill (not signed off): 30 passed; failed: routing;
+     not applicable: frozen, rebuilt, levels
+
+7.3 Own checks and production test
+----------------------------------
+
+The own checks ran one after another beside the command, in the same
+``make signoff``, and all passed. They are listed below with run 012's
+results.
+
+==================================  ==========================  ====================================
+Check                               Run 012                     Run 013
+==================================  ==========================  ====================================
+Monitor margin (model)              pass, peak 1,447 against    pass, the same figures, and its
+                                    2,047                       planted fault caught (CR-36)
+``make bist-ports`` (RTL)           not run                     pass, 12 stuck pins each on its own
+                                                                macro
+Floorplan                           44 of 44, 53.7% of the L    pass, 53.8% of 1,195,526 um2, 38
+                                                                spare clusters, 1.18% of cell area,
+                                                                287 um to the farthest row point
+Macro input observation             18 of 18; 190 buffers on    0 cells unread, 18 of 18 capture
+                                    155 paths                   faults seen
+Scan chains, final database         8 chains, 3,982 cells, 12   8 chains of 508 and 509 cells,
+                                    latches                     4,069 cells, 11 lockup latches
+``make test-final`` (zero delay)    pass, IDCODE 0x3EC00001     pass, IDCODE 0x4EC00001, 9 read-data
+                                                                faults and 42 input faults each on
+                                                                its own macro
+``make test-sdf`` (slow and fast)   pass                        pass: BIST (15 checks, result
+                                                                0000001), 8 chains flushed and 3,590
+                                                                capture bits compared, TAP session
+                                                                (24 checks), at both corners
+``make bench-random``               60 of 60 runs               65 of 65 runs
+Reset, RTL, synthesized, final      pass                        pass, outputs known 437.5 to 5,518.9
+                                                                ns after rst_n release
+Skew, worst (clk, shift, slow)      0.581 ns, tck 0.235 ns      0.394 ns, tck 0.298 ns
+Hold cells                          2.46%                       2.22% (950 cells, 15,504 um2)
+Top layer                           38 port pins, 0 signal      38 port pins, 0 signal shapes
+                                    shapes
+Scan enable window, 4 to 12 ns      pass at slow and fast       pass at slow and fast
+``make check-handoff``              pass, 20 of 20 equal        pass, 20 of 20 equal, views within
+                                                                tolerance, LEF pins on the GDS
+==================================  ==========================  ====================================
+
+``make test-sdf`` took 1,136 s on 4 processes. ``make handoff`` wrote its
+manifest at 7da7b3b with 18 files.
 
 8 Checks of release 2.0 outside run 013
 =======================================
@@ -281,22 +430,26 @@ read.
   per path class and every ``test_mode`` gate at 0 and at 1, were each
   caught on their own macro there.
 - Sign-off ``power`` and ``ir`` alone at 385fad0 on run 013's build, into
-  a folder of their own: both passed. Power at the workload is 64.04 mW
-  at the typical corner (run 012: 63.04 mW). The static drop is 0.663%
-  (7.96 mV) on VDD and 0.565% (6.78 mV) on VSS, against 1.6% per rail
-  (run 012: 0.56% worst).
-- CI on a clean clone of 7293c66 with an empty home folder and 4 threads:
-  6 of 6 steps in 1,116 s.
+  a folder of their own, before the second start: both passed, with the
+  figures that the main run then gave (section 7.1).
+- ``make base BASE_RELEASE=2.0`` at 74eea35, in a checkout and build
+  folder of its own, on 8 threads with an empty home folder, beside the
+  release run: release 2.0 rebuilt from 7da7b3b from the RTL to the GDS
+  in 10,278 s of stages (route 4,428 s, ECO 2,906 s), and all 15 stage input
+  hashes and databases of ``flow/base_2.0.hashes`` equal run 013's, so a
+  metal-only revision of release 2.0 can start from a rebuilt base.
+- CI on a clean clone of 7da7b3b with an empty home folder and 4 threads,
+  beside the sign-off command's runs: 6 of 6 steps in 1,193 s.
 
 9 Not run
 =========
 
-The sign-off command's main run, the release run that ``make signoff``
-starts beside it and the own checks had not ended when this record was
-written (section 7). The timing figures above are the flow's own, and the
-command's ``slack`` check read the same to 1 ps. The trunk rule was judged at global routing and
-by the router's violation count alone, and its effect on a later metal
-revision was not measured. The capture and BIST faults of ``make
-check-macro-observe`` and ``make test-final`` were seen on a scanned
-netlist of the CR-33 RTL built outside this run, and the count was run by
-hand on this run's scanned and final netlists.
+- A metal-only revision of release 2.0, so whether the trunk rule keeps a
+  revision's coupling off the tree is not measured. The rule was judged at
+  global routing and by the router's violation count alone.
+- A build that clocks ``dl_copy[2]``'s read port earlier (section 5).
+- The capture and BIST faults of ``make check-macro-observe`` and ``make
+  test-final`` were forced on run 013's final netlist and, before the run,
+  on a scanned netlist of the CR-33 RTL built outside it; no fault was
+  forced at the layout's delays (``make test-sdf`` runs the clean
+  sessions).
