@@ -668,7 +668,8 @@ The findings are listed below.
        folder at commit 1be2e6a, with a folder of its own, and its result
        is added to run record 012. Release 2.0's release run plants every
        fault again (CR-30).
-     - sign-off ``faults`` with ``--release`` on run 012's build: 16 of 16
+     - sign-off ``faults`` with ``--release`` on run 012's build: 16 of 16;
+       run 013's release run: 17 of 17, ``scan_outputs_tied`` included
    * - CR-33
      - A stuck-at fault on any of the 190 buffers between an observer's
        branch and an SRAM pin, or on a ``test_mode`` gate on ``*_MEN``, was
@@ -682,9 +683,10 @@ The findings are listed below.
        enable to both values. One observer per port reads the switch
        outputs in scan capture (specification, sections 7.3 and 7.4). This
        is an RTL change after freeze, made for this row.
-     - ``make check-macro-observe`` (0 cells unread, 18 of 18 capture
-       faults) and ``make test-final`` (42 forced input faults caught) in
-       run 013; ``make bist-ports``; bench test ``bist_ports``
+     - ``make check-macro-observe`` (0 of 477 cells unread behind 746
+       switched pins, 18 of 18 capture faults) and ``make test-final`` (42
+       forced input faults, each caught on its own macro) in run 013;
+       ``make bist-ports``; bench test ``bist_ports``
    * - CR-34
      - Func setup fell from +0.388 ns in run 010 to +0.130 ns in run 012. A
        net of the estimator cone ran round the west end of ``corr_even``,
@@ -695,8 +697,10 @@ The findings are listed below.
        driver and are timed at their guide length with the extracted
        capacitance of run 011. ``scripts/core_exits.tcl`` lists the nets
        that leave the core area.
-     - run 013: func setup +0.348 ns in the final stage's extracted timing,
-       the aim of +0.388 ns missed (run record 013, section 5)
+     - run 013: func setup +0.348 ns by sign-off ``slack``, the aim of
+       +0.388 ns missed; the worst path is ``dl_copy[2]``'s read clock
+       branch, not a detour net (run record 013, section 5);
+       ``scripts/core_exits.tcl`` (291 nets)
    * - CR-35
      - The own skew figure was 0.581 ns against 0.6 ns, and the release 1.2
        revision's new wires delayed 1,649 ``clk`` pins by up to 12 ps
@@ -706,7 +710,9 @@ The findings are listed below.
        extraction, a lockup enable more than 200 um from its driver gets a
        buffer of its own, and clock nets that drive a buffer or a clock
        gate take double spacing before global routing.
-     - ``make check-skew`` on run 013's final database: 0.394 ns worst
+     - ``make check-skew`` in run 013: 0.394 ns worst, at least 0.2 ns of
+       margin in every clock and mode; 1,153 trunk nets with the rule, no
+       overflow and no router violation
    * - CR-36
      - Release 1.2 carried its threshold reset in inverted flops and
        IDCODE version 3, its bench took 41 s, ``make monitor-margin`` had
@@ -718,8 +724,9 @@ The findings are listed below.
        not re-evaluated at every step, ``make monitor-margin`` is seen to
        fail on a model threshold of 0x0400, and ``make base`` rebuilds any
        release that has a hash list.
-     - sign-off ``bench`` and ``faults``, ``make test-final`` (IDCODE) in
-       run 013
+     - run 013: sign-off ``bench`` (33.6 s of simulation) and ``faults``
+       (``monitor_threshold_low`` caught), ``make test-final`` (IDCODE
+       0x4EC00001); ``flow/base_2.0.hashes``
 
 2 Requirements
 ==============

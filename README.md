@@ -10,12 +10,13 @@ chip has scan, an IEEE 1149.1 TAP and March C- BIST of its six SRAMs.
 
 ![final routed chip, run 013 (release 2.0)](runs/final_013.png)
 
-## Release 2.0, in progress
+## Release 2.0
 
-Release 2.0 is an all-layer revision of release 1.2, built from the RTL on
-new base layers. Its function is release 1.2's: `MON.threshold` resets to
-0x07FF, now in the RTL as any reset value, and the IDCODE reads 0x4EC00001.
-It changes three things that no metal fix could:
+Release 2.0 is the current release. It is an all-layer revision of release
+1.2, built from the RTL on new base layers. Its function is release 1.2's:
+`MON.threshold` resets to 0x07FF, now in the RTL as any reset value, and
+the IDCODE reads 0x4EC00001. It changes three things that no metal fix
+could:
 
 - every functional input pin of every SRAM port has a BIST switch in front
   of it, so March C- drives every cell up to the pin, and a port check
@@ -28,183 +29,105 @@ It changes three things that no metal fix could:
 - nets that leave the core area or run far beyond their span get a strong
   driver after global routing and are timed at their guide length (CR-34).
 
-The RTL and flow of release 2.0 are complete at b48d905. Run 013, one
-`make signoff` from an empty build folder on 8 threads with an empty home
-folder, has built the layout through the timing ECO (stages at 58b2745,
-whose flow files are those of b48d905). Its `make signoff` at b48d905 was
-still running when this README was written: the sign-off command had
-passed 25 checks, `lvs`, `slack`, `clocks`, `electrical`, `gatesim` and
-`mutants` among them, held `routing` open on its `tool:` row, and stopped
-`ir` on two feed points that the larger die had moved off their straps
-(fixed at 385fad0, where `power` and `ir` then passed on the same build);
-`make test-final` passed on the final netlist, with IDCODE 0x4EC00001 and
-all 42 BIST input faults behind the switches caught on their own macros;
-`drc`, `faults`, the release run, `make test-sdf` and the later own checks
-had not ended (run record 013, section 7). Release 2.0 is therefore not yet declared,
-and release 1.2 below stays the current release.
+Every figure below comes from run 013 (`runs/013_release.rst`), one `make
+signoff` from an empty build folder on 8 threads with an empty home folder.
+Its stages ran at 58b2745 and its `make signoff` at 7da7b3b, where every
+stage from synthesis to the views reported its inputs unchanged; the
+commits between change documents, run records, own scripts that no stage
+reads and the IR feed points of the sign-off configuration. The hand-off
+manifest names 7da7b3b. The sign-off command ends in SIGNOFF OPEN on the
+`routing:top_layer` `tool:` row alone, with 29 checks passing. Every own
+check passes on the same build, `make test-final` and `make test-sdf`
+among them, and `make check-handoff` reads the hand-off views back
+against the command's report. The release run beside it caught all 17 planted faults,
+`scan_outputs_tied` included (CR-30), and fails only on the same routing
+row, since a release run allows no open row. `make signoff` ended with
+"sign-off and own checks passed". CI passes on a clean clone of 7da7b3b
+with an empty home folder (6 of 6 steps in 1,193 s).
 
-Figures of run 013 so far are listed below. The timing figures are the
-sign-off command's, from its `slack` check, which passed, and equal the
-flow's final stage to 1 ps.
+Changed from release 1.2:
 
-| Figure | Run 012, release 1.2 | Run 013, release 2.0 so far | Source of run 013's figure |
-|---|---|---|---|
-| Setup, func, slow corner | +0.130 ns | +0.348 ns (aim +0.388 ns, CR-34) | sign-off `slack`, 105 of 105 items passed |
-| Setup, bist and tap, slow corner | +0.130 ns | +0.232 ns | sign-off `slack` |
-| Setup, shift and capture, slow corner | +0.081 ns | +0.161 ns | sign-off `slack` |
-| Hold, every mode, fast corner | +0.044 ns | +0.062 ns | sign-off `slack` |
-| Skew within a domain, own figure | 0.581 ns | 0.394 ns (clk, shift and capture, slow) | `make check-skew` on the final database |
-| Cells after synthesis (ceiling 62,000) | 49,466 | 50,128 | synthesis |
-| Utilization of the L | 53.7% | 53.8% | placement report |
-| Die area (goal 5,660,000 um2) | 5,593,225 um2 | 5,631,129 um2 | floorplan |
-| Standard-cell area, final | 652,039 um2 | 699,130 um2 | final stage |
-| SRAM input cells that neither test reads | 190 buffers and the MEN gates | 0 on a scanned netlist of the RTL | `make check-macro-observe`, outside run 013 |
-| Router and antenna violations | 0 and 0 | 0 and 0 | route and ECO stages |
-| LVS, electrical, clocks | 27, 46 and 43 of each | 27 of 27, 46 of 46, 43 of 43 | sign-off |
-| Power at the workload, typical corner | 63.04 mW | 64.04 mW | sign-off `power`, rerun at 385fad0 on run 013's build |
-| Static IR drop (1.6% per rail) | 0.56% | 0.663% VDD, 0.565% VSS | sign-off `ir`, rerun at 385fad0 on run 013's build |
-
-Seen on release 2.0's RTL and netlists outside run 013's sign-off:
-
-- the sign-off bench, coverage and mutants at 8a39045: bench 34.2 s of
-  simulation (40 s allowed), lines 99.5% and branches 97.6%, mutants 90%
-  of all and 90% of control;
-- `make bench-random` at 86f3594: 65 of 65 runs from random initial
-  states, `bist_ports` included;
-- `make bist-ports`: each of 12 stuck input pins, men, wen, ren, address,
-  data and mask at 0 and 1, sets its own macro's fail bit alone;
-- `make check-macro-observe` on a scanned netlist of the CR-33 RTL: 0 cells
-  unread and 0 pins untraced, 18 of 18 capture faults seen; on release
-  1.2's netlists it fails, with 153 unread cells on the scanned netlist and
-  336 on the final one;
-- the BIST sessions of `make test-final` with 42 faults forced behind the
-  switches, each caught on its own macro, on that scanned netlist;
-- the count of `make check-macro-observe` and `make test-final`
-  (`scripts/macro_paths.tcl`), run by hand on run 013's scanned and final
-  netlists: 746 pins behind a switch, 424 and 477 cells between switches
-  and pins, all driven by the BIST, and none unread, so the pending row
-  `macro_functional_inputs` is removed;
-- CI on a clean clone of 7293c66 with an empty home folder: 6 of 6 steps
-  in 1,116 s.
-
-## Release 1.2
-
-Release 1.2 is a metal-only revision of release 1.1 that arms the stability
-monitor at reset (CR-27). Up to release 1.1 `MON.threshold` reset to 0xFFFF,
-which never mutes, so a repeater whose loop ran away before the host wrote
-`MON` stayed on air. It now resets to 0x07FF. In the model the highest
-smoothed level of any valid run is 1,447 (margin 1.41), and an input held
-at full scale passes the threshold on its 11th sample and then settles at
-4,093 to 4,095 with the output muted (specification, section 2.8). The
-IDCODE version goes from 2 to 3 (0x3EC00001).
-
-The change is made on release 1.1's layout, rebuilt from its own commit,
-with five spare inverters at the D pins and five at the Q pins of threshold
-bits 15 to 11, and the version tie of bit 28 moved to its twin. No cell is
-added, moved, resized or removed. Every figure below comes from run 012
-(`runs/012_revision.rst`), made by `make signoff` at commit e2d8ea1 on 8
-threads with an empty home folder, and the hand-off manifest names that
-commit, clean. The sign-off command ends in SIGNOFF OPEN on the
-`routing:top_layer` `tool:` row alone, with 30 checks passing, `frozen`
-among them, and every own check, `make test-final`, `make test-sdf` and
-`make check-handoff` pass on the same build. The line of `make signoff` that
-was to plant the release faults gave the command `--release --only faults`,
-which it refuses, so the release run was started by hand beside it (section
-2 of the run record). The commits after e2d8ea1 change documents, run
-records, that line and the damage script of one planted fault. The release
-run, repeated at 1be2e6a on run 012's build folder, caught all 16 planted
-faults (CR-32). CI passes on
-a clean clone of 70e94e2 with an empty home folder.
-
-Changed from release 1.1:
-
-- `MON.threshold` resets to 0x07FF, `MON` to 0x407FF, and the host's
-  start-up sequence is described in the integration notes (section 4);
-- the IDCODE reads 0x3EC00001, and five chain flops hold their register bit
-  where release 1.1 held its complement (integration notes, section 6.4);
-- 10 spare cells of three clusters are in use (`runs/012_changes.rst`);
-  the changed nets grew from 855 um to 3,222 um of wire, and the router
-  moved five more nets beside them;
-- the masks of Metal1 to Metal5 and their vias change, and no layer below
-  Metal1 (`make mask-list`);
-- `make check-skew` names its worst pair, and the integration notes say what
-  it and sign-off's `clock_skew` count (CR-29).
+- 746 SRAM input pins behind a kit `sg13g2_mux2_1` switch each, 9 `MEN`
+  gates under test and 127 observer flops; `make check-macro-observe`
+  counts 0 cells that neither test reads (release 1.2: 190 buffers and
+  the `MEN` gates), and 42 input faults forced behind the switches on the
+  final netlist are each caught by their own macro's BIST (`make
+  test-final`);
+- func setup +0.348 ns (+0.130 ns), own skew 0.394 ns (0.581 ns), hold
+  +0.062 ns (+0.044 ns);
+- the die grows from 2,365 to 2,373 um a side (5,631,129 um2), and every mask
+  changes;
+- the IDCODE version is 4, and the five threshold flops hold their bit
+  again (integration notes, section 6.4).
 
 Closed for the release:
 
 - every mode at every corner with setup and hold met on the extracted
-  layout, `frozen` with base layers, placement, ports, pins, pin order,
-  outline, clock tree and the top metals unchanged, `equiv` and `rtl`
-  against the changed RTL, and DRC with density, LVS, antennas, electrical
-  limits, clocks, crossings, power and IR drop passing in the sign-off
-  command;
-- the planted faults of every own check in the main run (13 of 13);
-- production test on the revised netlist with zero delay and with the
-  layout's delays at both corners, and the hand-off views read back.
+  layout; DRC with density, LVS, antennas, electrical limits, clocks,
+  crossings, power and IR drop passing in the sign-off command; `equiv`
+  and `rtl` against the RTL;
+- the planted faults of the main run (14 of 14) and of the release run
+  (17 of 17, `scan_outputs_tied` included, which closes CR-30);
+- production test on the final netlist with zero delay and with the
+  layout's delays at both corners, and the hand-off views read back;
+- review rows CR-32 to CR-36, and with them `macro_functional_inputs`,
+  which has left `signoff/pending`.
 
-Open in release 1.2:
+Open in release 2.0:
 
 - `routing:top_layer` in `signoff/pending`, a `tool:` row, tried again in
-  run 012. The 38 signal ports are pins on TopMetal2 over their bond pads,
-  where the bond wires land, and the sign-off command counts them against
-  the Metal5 routing limit. `make check-top-layer` stands in for it and
-  passes on run 012.
-- `macro_functional_inputs`, the project's own row, for release 1.2.
-  Scan observes every functional SRAM input at the observers (CR-4), but
-  not the 190 buffers on 155 paths between their branch points and the
-  pins, counted on release 1.2's reference netlist (CR-31). Release 2.0
-  closes it (CR-33), and the row has left `signoff/pending`.
-
-### How each release is rebuilt
-
-Each release is rebuilt from its own commit, in a checkout of that commit,
-with the command below on 8 threads. Release 1.2's `make signoff` rebuilds
-release 1.1 from efec5b3 in `build/base_1.1` first and makes the revision
-on it.
-
-| Release | Commit | Run | Command | Record |
-|---|---|---|---|---|
-| 1.0 | d98658a | 010 | `make signoff` | `runs/010_release.rst` |
-| 1.1 | efec5b3 | 011 | `make signoff` | `runs/011_release.rst` |
-| 1.2 | 1be2e6a (figures of e2d8ea1) | 012 | `make signoff` | `runs/012_revision.rst` |
-| 2.0, in progress | b48d905 | 013 | `make signoff` | `runs/013_release.rst` |
+  run 013 with signoff 1.6d. The 38 signal ports are pins on TopMetal2
+  over their bond pads, where the bond wires land, and the sign-off
+  command counts them against the Metal5 routing limit. `make
+  check-top-layer` stands in for it and passes on run 013 (38 port pins,
+  no signal wire or via shape above Metal5).
+- The func setup aim of CR-34, +0.388 ns, is missed at +0.348 ns. The
+  worst path is the read data of `dl_copy[2]`: the macro's read clock
+  reaches it 0.353 ns after the capture flop's clock, on a slew of
+  0.446 ns behind a `sg13g2_buf_2` of the flow's branch balancing, ahead
+  of a 7.056 ns access time (run record 013, section 5). Every mode meets
+  the 8.51 ns clock, so no requirement is at stake.
 
 ## Targets and results
 
-The figures are the sign-off command's in run 012 unless the row names
-another source.
+The figures are the sign-off command's in run 013 unless the row names
+another source; run 012's (release 1.2) stand beside them.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 8.51 ns | met, +0.081 ns worst setup over all modes (shift), +0.130 ns in func | 012 |
-| Hold, every mode and corner | met | met, +0.044 ns worst (func, fast) | 012 |
-| Metal-only revision of release 1.1 | base layers unchanged | `frozen` 11 of 11: 0 cells added, removed, resized or moved, 31 nets rerouted | 012 |
-| Router violations, antennas | none | 0 and 0 after the revision | 012 |
-| DRC, LVS | clean | DRC clean, density included; LVS 27 of 27 | 012 |
-| Electrical (slew, capacitance) | Liberty limits | 46 of 46, no pin over | 012 |
-| Clock slew | 150 ps at the typical corner | 119 ps worst | 012 |
-| Clock-domain crossings | every crossing listed | 22 of 22 items | 012 |
-| Static IR drop | 1.6% per rail at the workload | 0.56% worst (6.73 mV), pad bus left out (below) | 012 |
-| Power at the workload, typical corner | none set | 63.04 mW, decap leakage included | 012 |
-| Utilization of the L | 53% | 53.7% (placed, own floorplan check, spares included) | 012 |
-| Die area (goal) | at most 5,660,000 um2 | 5,593,225 um2 | 012 |
-| Cells (ceiling) | 62,000 | 49,466 after synthesis of the changed RTL, the reference of `equiv`; the layout holds release 1.1's 47,275 | 012 |
-| Throughput | 9,142 ksps | 9,142.8 ksps (bench, RTL) | 012 |
-| Pin-to-pin latency | 656.25 ns, fixed | 546.88 ns, constant (bench, RTL) | 012 |
-| Stability monitor at reset | mutes a runaway, never valid operation | 0x07FF: valid peak 1,447, clipped input muted on its 11th sample (model, `make monitor-margin`; bench) | 012 |
-| Coverage | 90% of lines and branches | 99.5% and 97.3% | 012 |
-| Mutants | 85% of all, 70% of control | 90.0% and 95.0% | 012 |
-| Gate-level bench, synthesized and final netlists | every run from four starts | 24 of 24 | 012 |
-| Planted faults | each caught | 13 of 13 in the main run; 16 of 16 in the release run repeated at 1be2e6a on run 012's build (CR-32), after 15 of 16 in the first, where `scan_outputs_tied` could not be built (CR-30) | 012 |
-| Skew within a domain | 0.6 ns | 0.581 ns worst (clk in shift and capture, slow corner, the pair of run 011), tck 0.235 ns (own script, extracted); sign-off's clock_skew figure, which it does not judge, reads 1.031 ns and counts the clock switches' enable flops (integration notes, section 3.6) | 012 |
-| Hold cells | under 8% of cell area | 2.46% (own script) | 012 |
-| Spare cells | about 1% of cell area | 35 clusters, 490 cells, 1.16%, no row point over 290 um from one (own floorplan check); 10 in use | 012 |
-| Decoupling | whitespace ahead of plain fill | 34,095 decap cells, about 1.07 nF (estimate, typical corner) | 012 |
-| Memory BIST and TAP session, final netlist | pass in simulation | pass with zero delay, IDCODE 0x3EC00001, and a stuck read-data bit on each of the nine SRAM ports is reported on its own macro; pass with the layout's delays at the slow and fast corner | test-final, test-sdf, 012 |
-| Scan shift and capture, final netlist | every chain | 8 chains shift and the capture matches the revised reference netlist, with zero delay and with the layout's delays at both corners | test-final, test-sdf, 012 |
-| Scan enable, tester window 4 to 12 ns | setup and hold met | met at the slow and fast corner (own script) | 012 |
-| Hand-off views read back | sign-off's slack within 5 ps | equal to 0.0 ps in all 20 figures; views within tolerance; LEF pins on the GDS | check-handoff, 012 |
-| Reset, final netlist | no unknown output | dac_clk, dac_data, ring_out and tdo known after rst_n release (four-state) | 012 |
+| Target | Specification | Run 013, release 2.0 | Run 012, release 1.2 | Source of run 013's figure |
+|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV | 8.51 ns | met, +0.161 ns worst setup over all modes (shift and capture), +0.348 ns in func, +0.232 ns in bist and tap | +0.081 ns (shift), +0.130 ns in func | `slack`, 105 of 105 |
+| Setup, typical and fast corners | met | +1.213 ns and +1.778 ns worst | met | `slack` |
+| Hold, every mode and corner | met | +0.062 ns worst (fast), +0.125 ns typical, +0.221 ns slow | +0.044 ns | `slack` |
+| Router violations, antennas | none | 0 and 0 | 0 and 0 | route and ECO stages, `antenna` |
+| DRC, LVS | clean | DRC clean, density included; LVS 27 of 27 | the same | `drc`, `lvs` |
+| Electrical (slew, capacitance) | Liberty limits | 46 of 46, no pin over | 46 of 46 | `electrical` |
+| Clock slew | 150 ps at the typical corner | 82 ps worst | 119 ps | `clocks`, 43 of 43 |
+| Clock-domain crossings | every crossing listed | 22 of 22 items | 22 of 22 | `crossings` |
+| Static IR drop | 1.6% per rail at the workload | 0.663% VDD (7.96 mV), 0.565% VSS, pad bus left out (below) | 0.56% worst | `ir` |
+| Power at the workload, typical corner | none set | 64.04 mW, decap leakage included | 63.04 mW | `power` |
+| Utilization of the L | 53% | 53.8% of 1,195,526 um2 (placed, spares included) | 53.7% | `make check-floorplan` |
+| Die area (goal) | at most 5,660,000 um2 | 5,631,129 um2 | 5,593,225 um2 | `goals` |
+| Cells (ceiling) | 62,000 | 50,128 after synthesis (the command's count 50,102) | 49,466 | synthesis stage |
+| Standard-cell area, final | none set | 699,130 um2 | 652,039 um2 | final stage |
+| Throughput | 9,142 ksps | 9,142.8 ksps (bench, RTL) | the same | `bench` |
+| Pin-to-pin latency | 656.25 ns, fixed | 546.88 ns, constant (bench, RTL) | the same | `bench` |
+| Stability monitor at reset | mutes a runaway, never valid operation | 0x07FF: valid peak 1,447, clipped input muted on its 11th sample | the same | `make monitor-margin`, `bench` |
+| Coverage | 90% of lines and branches | 99.5% and 97.6% | 99.5% and 97.3% | `coverage` |
+| Mutants | 85% of all, 70% of control | 90.0% and 90.0% | 90.0% and 95.0% | `mutants` |
+| Bench simulation time | 40 s | 33.6 s | 36.5 s (41 s in run 012's own run) | `bench` |
+| Gate-level bench, synthesized and final netlists | every run from four starts | 24 of 24 | 24 of 24 | `gatesim` |
+| Planted faults | each caught | 14 of 14 in the main run; 17 of 17 in the release run, `scan_outputs_tied` included | 13 of 13; 16 of 16 in the repeated release run | `faults` |
+| SRAM input cells that neither test reads | none (CR-33) | 0 of 477 cells behind 746 switched pins; 18 of 18 capture faults seen | 190 buffers and the MEN gates | `make check-macro-observe` |
+| Skew within a domain | 0.6 ns | 0.394 ns worst (clk in shift and capture, slow corner: `u_mbist.capture_b[14]` to `scan_lockup_0_0/GATE_N`), tck 0.298 ns; sign-off's clock_skew figure, which it does not judge, reads 0.881 ns | 0.581 ns, tck 0.235 ns | `make check-skew`, extracted |
+| Hold cells | under 8% of cell area | 2.22% (950 cells) | 2.46% | `make check-hold-buffers` |
+| Scan chains | eight, within one flop, with lockup latches | 8 chains of 508 and 509 cells, 11 lockup latches | 8 chains, 12 latches | scan stage |
+| Spare cells | about 1% of cell area | 38 clusters, 1.18%, no row point over 287 um from one | 35 clusters, 1.16% | `make check-floorplan` |
+| Decoupling | whitespace ahead of plain fill | 35,721 decap cells, about 1.12 nF (estimate, typical corner) | 34,095, about 1.07 nF | final stage, `make decap-figures` per cell |
+| Memory BIST and TAP session, final netlist | pass in simulation | pass with zero delay, IDCODE 0x4EC00001, 9 read-data faults and 42 input faults each reported on its own macro; pass with the layout's delays at the slow and fast corner | pass, IDCODE 0x3EC00001 | `make test-final`, `make test-sdf` |
+| Scan shift and capture, final netlist | every chain | 8 chains shift and the capture matches the scanned netlist, with zero delay and with the layout's delays at both corners | the same | `make test-final`, `make test-sdf` |
+| Scan enable, tester window 4 to 12 ns | setup and hold met | met at the slow and fast corner | the same | `make check-scan-enable` |
+| Hand-off views read back | sign-off's slack within 5 ps | equal to 0.0 ps in all 20 figures; views within tolerance; LEF pins on the GDS | equal in all 20 figures | `make check-handoff` |
+| Reset, final netlist | no unknown output | dac_clk, dac_data, ring_out and tdo known after rst_n release (four-state) | the same | `make reset-xcheck-final` |
 
 The IR figures feed each rail at the straps on and next to the pads. The
 pad ring's supply bus, which carries the current of six pads 70 to 150 um
@@ -212,6 +135,35 @@ to their nearest straps, is left out of the analysis. An estimate that adds
 it as a TopMetal1 loop fed at the pads raised the worst VDD drop from 0.57%
 to 0.60% on run 006 (specification, section 9.2), so its share is about
 0.03% of the supply.
+
+## Release 1.2
+
+Release 1.2 is the metal-only revision of release 1.1 that armed the
+stability monitor at reset (CR-27): `MON.threshold` reset to 0x07FF in
+place of 0xFFFF, with the IDCODE at 0x3EC00001, made with ten spare cells
+and no cell added, moved, resized or removed. Run 012 (`runs/012_revision.rst`),
+`make signoff` at e2d8ea1, ended in SIGNOFF OPEN on the `routing:top_layer`
+row alone with `frozen` passing, and its release run, repeated at 1be2e6a,
+caught 16 of 16 planted faults (CR-32). Its `macro_functional_inputs` row
+(190 buffers and the `MEN` gates read by neither test) is closed by release
+2.0.
+
+## How each release is rebuilt
+
+Each release is rebuilt from its own commit, in a checkout of that commit,
+with the command below on 8 threads. Release 1.2's `make signoff` rebuilds
+release 1.1 from efec5b3 in `build/base_1.1` first and makes the revision
+on it. A metal-only revision of release 2.0 starts from `make base
+BASE_RELEASE=2.0` (integration notes, section 8), which rebuilt release
+2.0 from 7da7b3b with all 15 stage hashes and databases equal to run
+013's (run record 013, section 8).
+
+| Release | Commit | Run | Command | Record |
+|---|---|---|---|---|
+| 1.0 | d98658a | 010 | `make signoff` | `runs/010_release.rst` |
+| 1.1 | efec5b3 | 011 | `make signoff` | `runs/011_release.rst` |
+| 1.2 | 1be2e6a (figures of e2d8ea1) | 012 | `make signoff` | `runs/012_revision.rst` |
+| 2.0 | 7da7b3b (stages at 58b2745) | 013 | `make signoff`; from a later commit, `make base BASE_RELEASE=2.0` against `flow/base_2.0.hashes` | `runs/013_release.rst` |
 
 ## Status
 
@@ -227,20 +179,16 @@ and its acceptance test over seeds 1 to 32 (`make acceptance`); the RTL at
 12 active taps; the five mode constraints; the flow from synthesis to GDS
 with seal ring, fill, decoupling and spare cells, the ECO stage on the
 routed database and the metal-only revision stage; the findings of
-`doc/design_review.rst` up to CR-32, but the open items above; the
+`doc/design_review.rst` up to CR-36, but the open items above; the
 production-test simulations of the final netlist with zero delay and with
 the layout's delays; the hand-off views and their read-back; the
-integration notes and tester description; release 1.2, whose release run
-caught all 16 planted faults when repeated (CR-32); the RTL, testbench,
-flow and checks of release 2.0.
+integration notes and tester description; releases 1.2 and 2.0.
 
-Open: release 2.0 itself, until run 013's sign-off, own checks and release
-run have ended and are recorded (CR-33 to CR-36); its func setup aim of
-+0.388 ns (CR-34), missed at +0.348 ns in the flow's extracted timing; and
-the `routing:top_layer` row above. The testbench's selection runs use stimulus seeds 1, 1
-and 2 and are held to the model sample by sample, while the guaranteed
-acquisition and depth come from the model over seeds 1 to 32, as review row
-CR-2 gives, so no open item remains there.
+Open: the func setup aim of CR-34 and the `routing:top_layer` row, as
+listed under release 2.0 above. The testbench's selection runs use stimulus
+seeds 1, 1 and 2 and are held to the model sample by sample, while the
+guaranteed acquisition and depth come from the model over seeds 1 to 32, as
+review row CR-2 gives, so no open item remains there.
 
 ## Use
 
