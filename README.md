@@ -107,7 +107,7 @@ another source; run 012's (release 1.2) stand beside them.
 | Power at the workload, typical corner | none set | 64.04 mW, decap leakage included | 63.04 mW | `power` |
 | Utilization of the L | 53% | 53.8% of 1,195,526 um2 (placed, spares included) | 53.7% | `make check-floorplan` |
 | Die area (goal) | at most 5,660,000 um2 | 5,631,129 um2 | 5,593,225 um2 | `goals` |
-| Cells (ceiling) | 62,000 | 50,128 after synthesis (the command's count 50,102) | 49,466 | synthesis stage |
+| Cells (ceiling) | 62,000 | 50,102 after synthesis (the synthesis report gives 50,128) | 49,466 | `size` |
 | Standard-cell area, final | none set | 699,130 um2 | 652,039 um2 | final stage |
 | Throughput | 9,142 ksps | 9,142.8 ksps (bench, RTL) | the same | `bench` |
 | Pin-to-pin latency | 656.25 ns, fixed | 546.88 ns, constant (bench, RTL) | the same | `bench` |
