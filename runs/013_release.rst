@@ -453,13 +453,15 @@ read.
   on a scanned netlist of the CR-33 RTL built outside it; no fault was
   forced at the layout's delays (``make test-sdf`` runs the clean
   sessions).
-- An analysis of three of run 013's five surviving mutants, and a test
-  that kills them. The ``mutants`` check passed (27 of 30 and 18 of 20
-  caught, mutant 95 proved equivalent), and survivors 0 (``move_lag`` never
-  reset, unobservable as review row CR-14 gives) and 3 (section 8) are
-  explained. Survivors 4 (``bank[0].sum_step`` set by ``dp_reset``), 93
-  (``bank_last`` stuck at 0 in ``bank[1].read_request``) and 96
-  (``bank[1].pin_read`` stuck at 1), all in ``rtl/path_estimator.sv``,
-  came with the RTL of release 2.0, whose change moves the draw, and were
-  not analysed; each is a listed miss of the bench until a test kills it
-  or a proof shows it equivalent.
+- An analysis of two of run 013's five surviving mutants, and a test that
+  kills them. The ``mutants`` check passed (27 of 30 and 18 of 20 caught,
+  mutant 95 proved equivalent). Three survivors are explained: 0
+  (``move_lag`` never reset) and 93 (``bank_last`` stuck at 0 in
+  ``bank[1].read_request``, which adds odd-bank reads of the entries that
+  the last group lacks) are of the kinds that review row CR-14 gives as
+  unobservable, and 3 is given in section 8. Survivors 4
+  (``bank[0].sum_step`` set by ``dp_reset``) and 96 (``bank[1].pin_read``
+  stuck at 1), both in ``rtl/path_estimator.sv``, were not analysed. Each
+  adds sum steps on data that may never be written back, but that is not
+  shown, so each is a listed miss of the bench until a test kills it or a
+  proof shows it equivalent.

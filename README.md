@@ -87,9 +87,9 @@ Open in release 2.0:
   0.446 ns behind a `sg13g2_buf_2` of the flow's branch balancing, ahead
   of a 7.056 ns access time (run record 013, section 5). Every mode meets
   the 8.51 ns clock, so no requirement is at stake.
-- Three surviving mutants of run 013 in `rtl/path_estimator.sv` (4, 93 and
-  96) are not analysed and no test kills them yet, although `mutants`
-  passes (run record 013, section 9).
+- Two surviving mutants of run 013 in `rtl/path_estimator.sv` (4 and 96,
+  extra sum steps) are not analysed and no test kills them yet, although
+  `mutants` passes (run record 013, section 9).
 
 ## Targets and results
 
