@@ -439,7 +439,9 @@ read.
   hashes and databases of ``flow/base_2.0.hashes`` equal run 013's, so a
   metal-only revision of release 2.0 can start from a rebuilt base.
 - CI on a clean clone of 7da7b3b with an empty home folder and 4 threads,
-  beside the sign-off command's runs: 6 of 6 steps in 1,193 s.
+  beside the sign-off command's runs: 6 of 6 steps in 1,193 s; and on a
+  clean clone of dc2b82a, where release 2.0 is declared: 6 of 6 steps in
+  1,142 s.
 
 9 Not run
 =========

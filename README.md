@@ -42,8 +42,9 @@ among them, and `make check-handoff` reads the hand-off views back
 against the command's report. The release run beside it caught all 17 planted faults,
 `scan_outputs_tied` included (CR-30), and fails only on the same routing
 row, since a release run allows no open row. `make signoff` ended with
-"sign-off and own checks passed". CI passes on a clean clone of 7da7b3b
-with an empty home folder (6 of 6 steps in 1,193 s).
+"sign-off and own checks passed". CI passes on a clean clone of dc2b82a
+with an empty home folder and 4 threads (6 of 6 steps in 1,142 s); the
+commits after it change the README and run record 013 alone.
 
 Changed from release 1.2:
 
