@@ -231,13 +231,14 @@ MODES     := func bist tap shift capture
 export CTS_INPUT FINAL_DIR VIEWS_DIR
 
 cts: $(if $(filter scanned,$(CTS_INPUT)),scan,place)
-	$(call stage,cts,$(BUILD_DIR)/cts.odb,$(BUILD_DIR)/$(CTS_INPUT).odb $(STAGE_FILES) flow/cts.tcl flow/cts_repair.tcl,\
-	    $(OPENROAD) flow/cts.tcl && input=cts_tree && \
+	$(call stage,cts,$(BUILD_DIR)/cts.odb,$(BUILD_DIR)/$(CTS_INPUT).odb $(STAGE_FILES) flow/cts.tcl flow/scan_enable.tcl \
+	        flow/cts_repair.tcl,\
+	    $(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/scan_enable.tcl && input=cts_enable && \
 	    for mode in $(REPAIR_MODES); do \
 	        MODE=$$mode INPUT=$$input OUTPUT=cts_$$mode $(OPENROAD) flow/cts_repair.tcl || exit 1; input=cts_$$mode; \
 	    done && \
 	    MODE=all INPUT=$$input OUTPUT=cts $(OPENROAD) flow/cts_repair.tcl)
-	@cat $(BUILD_DIR)/reports/cts.txt
+	@cat $(BUILD_DIR)/reports/scan_enable.txt $(BUILD_DIR)/reports/cts.txt
 
 global-route: cts
 	$(call stage,global_route,$(BUILD_DIR)/route_global.odb,$(BUILD_DIR)/cts.odb $(STAGE_FILES) flow/global_route.tcl,\

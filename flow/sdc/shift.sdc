@@ -11,8 +11,11 @@ source flow/sdc/test_clocks.sdc
 
 # test mode, clk feeds every tree
 set_case_analysis 1 [get_ports test_mode]
-# scan enable from the tester
-set_case_analysis 1 [get_ports {adc_data[8]}]
+# The scan enable is held where its rising-edge tree starts, behind the
+# delay cells of flow/scan_enable.tcl. The converter capture flops of
+# adc_data[8] and the falling-edge enable branch stay timed in the tester
+# window, and make check-scan-enable times the rest.
+set_case_analysis 1 [get_pins -of_objects [get_nets u_core.scan_en] -filter "direction == output"]
 # the tester holds trst_n low, and test mode masks it, since rst_n resets
 # the TAP there
 set_case_analysis 0 [get_ports trst_n]
