@@ -9,23 +9,20 @@ Shrikebill-EC is a DVB-T feedback canceller on one IHP SG13G2 die. It sits
 between the repeater's receive ADC and transmit DAC, both on DDR buses at
 9.142857 MHz, and is configured through a daisy-chained register ring. The core
 runs from a 117.5 MHz clock that is asynchronous to the other clocks. The chip
-is built with 12 active taps and six SRAMs on a die of 2,365 um square, whose
+is built with 12 active taps and six SRAMs on a die of 2,373 um square, whose
 size is set by the converter pads along the notch. The ports and registers are
 defined in the Shrikebill-EC Interface Specification.
 
-This is release 1.2, the layout of run 012 at commit e2d8ea1: release 1.1
-(run 011) with a metal-only revision that arms the stability monitor at
-reset and moves the IDCODE version to 3 (sections 4 and 8). Run 012 ended in
-SIGNOFF OPEN on one ``tool:`` item. The sign-off command counts the 38 signal
-ports, which lie on TopMetal2 over the bond pads where the bond wires land,
-against the Metal5 routing limit. ``make check-top-layer`` found no signal
-wire or via above Metal5 in run 012's final database. Every other check of
-the sign-off command and every own check passed. Release 1.1 added
-decoupling, spare cells and a metal-programmable IDCODE version (sections 8
-and 9) to release 1.0. The pads, pins, cells and their places are release
-1.1's, so the tables generated from run 011's final database hold for
-release 1.2 as well. Figures in these notes name the run that measured
-them.
+This is release 2.0, the layout of run 013, whose stages ran at commit
+58b2745 and whose sign-off ran at 7da7b3b. Run 013 ended in SIGNOFF OPEN on
+one ``tool:`` item. The sign-off command counts the 38 signal ports, which lie
+on TopMetal2 over the bond pads where the bond wires land, against the Metal5
+routing limit. ``make check-top-layer`` found no signal wire or via above
+Metal5 in run 013's final database. Every other check of the sign-off command
+and every own check passed. Figures in these notes name the run that measured
+them. The pad list of section 2.1 and the notch outline of section 5 come
+from run 011 and have not been generated again from run 013, whose die and
+notch are about 8 um larger.
 
 2 Pads
 ======
@@ -221,10 +218,10 @@ pin.
 3.3 Converters
 --------------
 
-The ADC launches I on a rising edge of ``adc_clk`` and Q on the falling edge,
-and the chip captures each half on the next edge. Each half must be valid
-within 24 ns of its launching edge and must not change before its capturing
-edge.
+The ADC launches I on a falling edge of ``adc_clk`` and Q on the next rising
+edge, and the chip captures each half on the following edge, I on the rising
+and Q on the falling edge. Each half must be valid within 24 ns of its
+launching edge and must not change before its capturing edge.
 
 ``dac_clk`` is forwarded edge-aligned with ``dac_data``. I changes after a
 rising edge and Q after a falling edge, and the DAC captures each half on the
@@ -241,7 +238,8 @@ pins the constraints guarantee the following:
 Run 010 met both guarantees on the final layout (section 3.2). The board must
 keep the skew between ``dac_clk`` and ``dac_data`` well below 3.0 ns. The
 pin-to-pin latency is five ``adc_clk`` periods (546.875 ns) plus pad and
-clock-tree delays, and it does not change while the chip runs.
+clock-tree delays, and it does not change while ``clk`` runs at its rated
+frequency (Shrikebill-EC Interface Specification, section 4.2).
 
 3.4 Register ring
 -----------------
@@ -333,28 +331,28 @@ Reset                         Minimum                          Condition
 ``tms`` high                  5 ``tck`` cycles                 ``tck`` running
 ============================  ===============================  =============================================
 
-From release 1.2 the stability monitor is armed from ``rst_n``: ``MON``
-resets to 0x407FF, a threshold that mutes an input clipped at full scale
-within 11 samples and stays above every valid workload (Shrikebill-EC
-Specification, section 2.8). Up to release 1.1 the threshold reset to
-0xFFFF, which never mutes, so a loop that ran away before the host wrote
-``MON`` stayed on air. A host that writes ``MON`` at start-up sees no change.
-A host that does not write it now gets the monitor at its reset threshold.
-After start-up the host reads ``STATUS.mute``, and a mute set before the
-loop was settled is cleared with ``CTRL.mute_clear`` once the cause is
-removed. The IDCODE of release 1.2 reads 0x3EC00001, and that of release 2.0
-reads 0x4EC00001.
-
 At power-up the board holds ``rst_n`` and ``trst_n`` low until the supplies
 and ``clk`` are stable and then releases ``rst_n`` after at least its minimum
-length. Each domain leaves reset at the second rising edge of its own clock,
-so a domain whose clock is still idle stays in reset until it runs.
+length. Each domain leaves reset at the second rising edge of its own clock
+tree, so a domain whose clock is still idle stays in reset until it runs.
+After power-up, or after a test-mode exit, the ``adc_clk`` and ``ring_clk``
+trees start by the second falling edge of their own clock, and ``dac_clk``
+stays low until the ``adc_clk`` tree starts. If ``ring_clk`` has not made two
+falling edges by the time ``rst_n`` rises, the ring may shift only from the
+fifth ``ring_clk`` edge after ``rst_n`` rises.
+
 ``STATUS.ready`` rises at most 520 ``clk`` cycles (4.43 us) after ``rst_n``
 rises, while the datapath clears its memories, and until then ``dac_data`` is
 0. ``trst_n`` stays low until a TAP session starts. After ``trst_n`` rises the
 TAP leaves Test-Logic-Reset no earlier than the third ``tck`` edge, so a
 controller holds ``tms`` high for the first four edges. A pulse of ``rst_n``
 does not disturb a running TAP session.
+
+The stability monitor is armed from ``rst_n``. ``MON`` resets to 0x407FF, a
+threshold that mutes an input clipped at full scale within 11 samples and
+stays above every valid workload (Shrikebill-EC Specification, section 2.8).
+After start-up the host reads ``STATUS.mute``, and a mute set before the loop
+was settled is cleared with ``CTRL.mute_clear`` once the cause is removed.
 
 5 Notch for the next revision
 =============================
@@ -442,7 +440,8 @@ falls, all four trees run from ``clk``.
 
 To leave test mode, the tester lowers ``test_mode`` and, at least two ``clk``
 periods later, pulses ``rst_n`` again. ``trst_n`` may rise once that pulse
-has ended.
+has ended. The ``adc_clk`` and ``ring_clk`` trees then start at the second
+falling edge of their own clock (section 4).
 
 6.3 Scan protocol
 -----------------
@@ -487,10 +486,8 @@ tables, which are pasted here unchanged. The full description, with every
 flop in chain order, is ``scan_chains.txt`` in the hand-off folder. The
 spare flops of section 8 are in no chain.
 
-Release 2.0 holds every register bit in its own flop, the threshold bits
-included, so a pattern loads and unloads each register's own value. The
-five threshold flops that release 1.2 held inverted are gone with its
-revision.
+Every register bit, the threshold bits included, is held in its own flop,
+so a pattern loads and unloads each register's own value.
 
 The chains and the clock trees that each one crosses, in order from the scan
 input, are listed below.
@@ -553,8 +550,7 @@ instructions are listed below.
 =============  ======  =========  ======================================================
 Instruction    Code    DR bits    Use
 =============  ======  =========  ======================================================
-IDCODE         0001    32         reads 0x4EC00001 (0x3EC00001 in release 1.2), selected
-                                  after reset
+IDCODE         0001    32         reads 0x4EC00001, selected after reset
 BIST_START     0100    1          Update-DR starts the memory BIST
 BIST_RESULT    0101    7          done and one fail bit per macro
 BYPASS         1111    1          also selected by every other code
@@ -941,13 +937,12 @@ Cluster       X (um)   Y (um)   Width (um)  In use
 ``spare_37``  1509.60  1988.28  52.80       --
 ============  =======  =======  ==========  ======
 
-The version field of the IDCODE (bits 31 to 28) comes from the four pairs of
-tie cells below, each placed beside the TAP logic that captures its bit.
-Release 1.1 reads version 2, release 1.2 version 3 and release 2.0 version 4.
-To change a bit in a
-later revision, its net is moved from the pin of the cell that drives it to
-the pin of its twin, on Metal1 and the vias and wires above, and the twin
-that was used is left unloaded. No base layer changes.
+The version field of the IDCODE (bits 31 to 28) reads 4. It comes from the
+four pairs of tie cells below, each placed beside the TAP logic that
+captures its bit. To change a bit in a later revision, its net is moved from
+the pin of the cell that drives it to the pin of its twin, on Metal1 and the
+vias and wires above, and the twin that was used is left unloaded. No base
+layer changes.
 
 The pairs in the layout of run 013 are listed below, from the same table.
 

@@ -46,7 +46,8 @@ period and Q on the other. At the ADC, I is captured on the rising edge of
 a rising edge of ``dac_clk`` and Q after the following falling edge. The
 latency from the ``adc_clk`` edge that captures a half to the ``dac_data``
 change that carries the result is five ``adc_clk`` periods (546.875 ns) plus
-the pad delays, and it does not change while the chip runs.
+the pad delays, and it does not change while ``clk`` runs at its rated
+frequency (section 4.2).
 
 2.2 ADC timing
 --------------
@@ -149,8 +150,8 @@ path.
 
 The registers sit in the ``clk`` domain and are reset by ``rst_n`` alone, not
 by a datapath reset. Bits that are not listed read 0 and ignore writes, and so
-do unmapped addresses (0x07 to 0x0F and 0x1C to 0x3F). The fields are listed
-below.
+do unmapped addresses (0x07 to 0x0F, and 0x10 + ``ACTIVE_TAPS`` to 0x3F). The
+fields are listed below.
 
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
 | Address | Register   | Bits  | Field            | Access | Reset  | Function                              |
@@ -189,21 +190,23 @@ below.
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
 | 0x06    | ID         | 23:0  | ``id``           | R      | const  | {0xEC, ``ACTIVE_TAPS``, 0x01}         |
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
-| 0x10+t  | TAP_LAG[t] | 8:0   | ``lag``          | R      | 7+t    | lag of tap t, for t = 0 to 11         |
+| 0x10+t  | TAP_LAG[t] | 8:0   | ``lag``          | R      | 7+t    | lag of tap t, for t = 0 to            |
+|         |            |       |                  |        |        | ``ACTIVE_TAPS`` - 1                   |
 +---------+------------+-------+------------------+--------+--------+---------------------------------------+
 
 The word reset values are 0x00C for CTRL, 0x138 for EST and 0x407FF for MON.
 With 12 taps, ID reads 0xEC0C01. A write to CTRL writes all fields, so the
 host keeps ``dp_hold``, ``adapt_en`` and ``select_en`` at their intended values
 when it sets ``mute_clear``. STATUS reads 0 for ``ready`` and ``mute`` while
-the datapath is in reset or clearing. The use of each field in the algorithm is
-defined in the Shrikebill-EC Specification (section 2).
+the datapath is in reset or clearing. TAP_LAG[t] reads 7+t while the datapath
+is in reset or clearing. The use of each field in the algorithm is defined in
+the Shrikebill-EC Specification (section 2).
 
 The reset threshold mutes an input clipped at full scale within 11 samples
 and stays above every valid workload of the Shrikebill-EC Specification
 (section 2.8), so the monitor protects the repeater from ``rst_n`` on. A host
 that needs the monitor off writes a threshold of 0xFFFF, which P >> 8 cannot
-exceed for 14-bit residuals. Up to release 1.1 the threshold reset to 0xFFFF.
+exceed for 14-bit residuals.
 
 4.2 Status bits
 ---------------
@@ -214,9 +217,21 @@ synchronized for reading. Writing 1 to either bit sends a clear into the
 FIFO, and that sample is dropped. ``underflow`` is set when the output side reads an
 output buffer entry that was not written, and that sample is output as zero.
 After ``rst_n`` or a datapath reset, ``underflow`` is not armed. It is armed by
-the first valid entry read after the datapath becomes ready, so the empty
-entries of a reset and its clear pass do not set it. An underflow or overflow
-costs one sample and does not move the output's fixed offset from the input.
+the first valid entry read after the datapath becomes ready, so the entries
+left empty during a reset and its clear pass do not set it. Whether the
+samples lost as a datapath reset or a BIST starts set it is not defined
+(section 9).
+
+An underflow or overflow costs one sample and does not move the output's fixed
+offset from the input. This holds while ``clk`` runs at its rated frequency.
+While it is stopped or runs slower than twelve cycles a sample (109.7 MHz), and
+for up to 15 us after it returns to its rate, ``dac_data`` may carry an
+earlier sample in place of a late or dropped one. The input FIFO holds eight
+samples, so when ``clk`` returns at most eight sample periods of input
+(875 ns) wait for the core. A slot of 12 cycles (102.13 ns) gains 7.25 ns on
+each sample period and works this off within 121 periods (13.2 us), and one
+more round of the eight-entry output buffer (0.9 us) clears the entries
+written late, 14.1 us in all.
 
 5 JTAG TAP
 ==========
@@ -258,7 +273,7 @@ The IDCODE fields are listed below.
 =====  ============  ======  ==================================
 Bits   Field         Value   Note
 =====  ============  ======  ==================================
-31:28  version       2       release 1.1 (release 1.0 reads 1)
+31:28  version       4       set by metal-programmable ties
 27:12  part number   0xEC00
 11:1   manufacturer  0x000
 0      marker        1       fixed by IEEE 1149.1
@@ -345,8 +360,9 @@ resets the TAP.
 
 To leave test mode, ``test_mode`` is lowered, and ``rst_n`` is pulsed no
 earlier than two ``clk`` periods later, for the same reason. Each functional
-tree then runs from the second falling edge of its own clock, and ``trst_n``
-low also turns on the ``tck`` tree.
+tree then starts at the second falling edge of its own clock, which delays the
+release of a domain whose clock is idle at the pulse (section 8.1). ``trst_n``
+low turns the ``tck`` tree on at once.
 
 7.2 Pin map
 -----------
@@ -383,7 +399,7 @@ Each reset, what it resets and its minimum length are listed below.
 Reset             Resets                                       Released                        Minimum
 ================  ===========================================  ==============================  ==========
 ``rst_n``         the ``clk``, ``adc_clk`` and ``ring_clk``    by each domain at the second    218.75 ns
-                  domains with all registers                   rising edge of its own clock
+                  domains with all registers                   rising edge of its clock tree
 ``trst_n``        the TAP                                      at the second rising edge of    200 ns
                                                                ``tck``
 ``tms`` high      the TAP state machine                        after five ``tck`` cycles       5 cycles
@@ -395,17 +411,23 @@ BIST run          the datapath                                 by a ring write o
 ``rst_n`` must stay low for two ``adc_clk`` periods, which covers two edges of
 every clock it resets, and ``clk`` must run meanwhile. ``trst_n`` must stay low
 for two ``tck`` periods. Both are asserted asynchronously. After the release,
-a domain follows its inputs from the third or fourth rising edge of its clock,
-depending on where the release falls against that clock. The ring therefore
-shifts from the third or fourth ``ring_clk`` edge after ``rst_n`` rises, and
-the TAP leaves Test-Logic-Reset no earlier than the third ``tck`` edge after
-``trst_n`` rises. ``STATUS.ready``
-rises at most 520 ``clk`` cycles (4.43 us) after ``rst_n`` rises, or after the
-write that clears ``dp_hold`` reaches the ``clk`` domain. Samples whose FIFO
-write the ``clk`` domain has seen when ``ready`` rises are discarded, and the
-next sample is the first one processed (sample 0 of the algorithm). Because the
-write pointer takes two or three ``clk`` cycles to cross, a sample written
-within three ``clk`` cycles before ``ready`` rises may fall on either side.
+a domain follows its inputs from the third or fourth rising edge of its clock
+tree, depending on where the release falls against that clock. With its tree
+running, the ring therefore shifts from the third or fourth ``ring_clk`` edge
+after ``rst_n`` rises, and the TAP leaves Test-Logic-Reset no earlier than the
+third ``tck`` edge after ``trst_n`` rises. After power-up, or after a
+test-mode exit, the ``adc_clk`` and ``ring_clk`` trees start by the second
+falling edge of their own clock. If ``ring_clk`` has not made two falling edges
+by the time ``rst_n`` rises, the ring may shift only from the fifth
+``ring_clk`` edge after ``rst_n`` rises.
+
+``STATUS.ready`` rises at most 520 ``clk`` cycles (4.43 us) after ``rst_n``
+rises, or after the write that clears ``dp_hold`` reaches the ``clk`` domain.
+Samples whose FIFO write the ``clk`` domain has seen when ``ready`` rises are
+discarded, and the next sample is the first one processed (sample 0 of the
+algorithm). Because the write pointer takes two or three ``clk`` cycles to
+cross, a sample written within three ``clk`` cycles before ``ready`` rises may
+fall on either side.
 
 8.2 Ports in reset
 ------------------
@@ -420,7 +442,9 @@ behaviour of the ports is given below.
 +----------------------------+------------------------------+-----------------------------+-------------------------------+
 | ``dac_data``               | 0                            | no effect                   | 0 after the samples in flight |
 +----------------------------+------------------------------+-----------------------------+-------------------------------+
-| ``dac_clk``                | follows ``adc_clk``          | no effect                   | follows ``adc_clk``           |
+| ``dac_clk``                | follows ``adc_clk`` from the | no effect                   | follows ``adc_clk``           |
+|                            | second falling edge after    |                             |                               |
+|                            | power-up or a test-mode exit |                             |                               |
 +----------------------------+------------------------------+-----------------------------+-------------------------------+
 | ``ring_in``, ``ring_load`` | ignored, no shift            | no effect                   | normal                        |
 +----------------------------+------------------------------+-----------------------------+-------------------------------+
@@ -453,7 +477,10 @@ listed below, or the order is stated to be free.
      - Outcome
    * - Ring write against the datapath
      - The new value takes effect within three slots. Which of those slots
-       see the old or the new value is not defined.
+       see the old or the new value is not defined. Within a slot, some taps,
+       lag visits or dumps may see the old value and the rest the new one,
+       and the dumps still in flight from the slot before may see the new
+       value.
    * - ``ring_load`` rising while a command is in flight
      - The edge is ignored and the frame in the shift register is not
        executed. The command in flight completes normally. A host that keeps
@@ -465,7 +492,8 @@ listed below, or the order is stated to be free.
        defined. After the release, the latency equals the latency before.
    * - BIST against the datapath
      - The datapath is held in reset and ``dac_data`` is 0 while the BIST
-       runs, and ``dp_hold`` is set at the end.
+       runs, and ``dp_hold`` is set at the end. Whether the samples lost when
+       the BIST starts set ``STATUS.underflow`` is not defined.
    * - BIST_START against a ring write of ``dp_hold``
      - The BIST holds the datapath while it runs, whatever ``dp_hold`` holds.
        The hardware set of ``dp_hold`` at the end wins over a ring write in
@@ -474,10 +502,11 @@ listed below, or the order is stated to be free.
      - Ignored. The running test and its result are not affected.
    * - Reset against the BIST start request
      - No reset starts the BIST, whatever number of BIST_START instructions
-       came before it. A BIST_START that passes Update-DR while ``rst_n`` is
-       low is lost, and so is one that passes it on the first or second
-       ``tck`` edge after ``rst_n`` rises, because the ``tck`` domain follows
-       its inputs from the third or fourth edge (section 8.1).
+       came before it. A BIST_START is lost when the rising ``tck`` edge that
+       leaves Update-DR falls while ``rst_n`` is low or is the first or
+       second after ``rst_n`` rises, and it may be lost on the third. The
+       start toggle flips on that edge, and its reset is released after the
+       second or third ``tck`` edge (section 8.1).
    * - ``rst_n`` during a BIST run
      - The run stops, done and the fail bits clear, and ``dp_hold`` returns
        to 0, so the datapath clears its memories and becomes ready.

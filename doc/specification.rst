@@ -219,8 +219,11 @@ of sample n updates the coefficients used for sample n+2.
 ----------------------
 
 A register write from the ring takes effect within three slots. Which of those
-slots still see the old value is not defined. Exact results need the settings
-to be changed while the datapath is held (``CTRL.dp_hold``).
+slots see the old or the new value is not defined. Within a slot, some taps,
+lag visits or dumps may see the old value and the rest the new one, and the
+dumps still in flight from the slot before may see the new value. Exact
+results need the settings to be changed while the datapath is held
+(``CTRL.dp_hold``).
 
 2.5 Path estimator
 ------------------
@@ -618,8 +621,13 @@ it clears the test side, and in test mode the functional side. A pulse of
 ``rst_n`` thus does not stop the selected clock. The TAP keeps its ``tck`` in
 functional mode, and the scan chains keep their clocks in test mode. For the
 ``tck`` switch, ``trst_n`` low while ``test_mode`` is 0 presets the functional
-enable flops to 1. The test entry sequence and the settling time are given in
-the interface specification (section 7).
+enable flops to 1. The ``adc_clk`` and ``ring_clk`` switches have no such
+preset, so their functional enables power up at random and are left cleared
+by test mode. After power-up, or after a test-mode exit, those trees start by
+the second falling edge of their own clock, and a domain whose clock is idle
+until then leaves reset later (interface specification, section 8.1). The
+test entry sequence and the settling time are given in the interface
+specification (section 7).
 
 6.3 Resets
 ----------
@@ -656,13 +664,17 @@ Output buffer (``clk`` to ``adc_clk``)   ``rst_n`` resets both toggle sets. ``dp
 Sticky status bits                       Both sides are reset by ``rst_n``. The clear toggles from ``clk`` into
                                          ``adc_clk`` are not touched by ``dp_reset``.
 Ring command and acknowledge toggles     Both sides are reset by ``rst_n``. The ``clk`` domain leaves reset within
-                                         three ``clk`` cycles, before the ring domain's second ``ring_clk`` edge, so
-                                         no command can be lost at release.
+                                         three ``clk`` cycles, before the second edge of the ``ring_clk`` tree, which
+                                         releases the ring domain at the earliest, so no command can be lost at
+                                         release.
 BIST start (``tck`` to ``clk``)          The start toggle in the TAP is reset by ``rst_n`` alone, through its own
                                          synchronizer on the ``tck`` tree, and so is the edge detector behind the
                                          toggle's synchronizer in ``mbist``. ``trst_n`` touches neither, and
-                                         ``rst_n`` clears both, so no reset starts a BIST. A BIST_START that
-                                         passes Update-DR while ``rst_n`` is low is lost.
+                                         ``rst_n`` clears both, so no reset starts a BIST. A BIST_START is lost when
+                                         the rising ``tck`` edge that leaves Update-DR falls while ``rst_n`` is low
+                                         or is the first or second after ``rst_n`` rises, and it may be lost on the
+                                         third. The toggle flips on that edge, and its reset is released after the
+                                         second or third ``tck`` edge.
 BIST result (``clk`` to ``tck``)         ``rst_n`` clears done and the fail bits, and the TAP then reads them as 0.
 =======================================  ============================================================================
 
@@ -1278,15 +1290,16 @@ last.
 11.3 Figures
 ------------
 
-The figures are the model's, made by ``model/acceptance.py`` with 12 active
-taps, the reset settings and the model's OFDM source (QPSK on all 64 carriers,
-about 580 rms per component), over stimulus seeds 1 to 32 for every case. The
-workload channel holds four echoes, given as (lag, h) with h the complex gain
-from output to input: (7, 0.25), (23, 0.1 - 0.1j), (150, 0.15j) and
-(511, -0.2). Acquisition is the first sample, counted from the first sample
-after ready, from which every echo lag of the case holds a tap to the end of
-the run. Depth is the echo power at the input over the echo power left in the
-residual, measured over a window at the end of the run.
+The figures are for ``ACTIVE_TAPS`` = 12. None is given for 24 or 36. They are
+the model's, made by ``model/acceptance.py`` with the reset settings and the
+model's OFDM source (QPSK on all 64 carriers, about 580 rms per component),
+over stimulus seeds 1 to 32 for every case. The workload channel holds four
+echoes, given as (lag, h) with h the complex gain from output to input:
+(7, 0.25), (23, 0.1 - 0.1j), (150, 0.15j) and (511, -0.2). Acquisition is
+the first sample, counted from the first sample after ready, from which every
+echo lag of the case holds a tap to the end of the run. Depth is the echo
+power at the input over the echo power left in the residual, measured over a
+window at the end of the run.
 
 The figures for each case are listed below. The guaranteed value is the worst
 seed's figure, with the depth rounded down to 0.1 dB, and the script fails
