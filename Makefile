@@ -356,7 +356,7 @@ mask-list: $(call after,gds)
 	    $(BUILD_DIR)/reports/mask_list.txt
 
 # The scan enable's setup and hold in its tester window, which the scan
-# modes leave untimed, since they hold it constant
+# modes leave untimed at the flops, since they hold it constant
 check-scan-enable: $(call after,final)
 	@failed=0; \
 	for corner in slow fast; do \

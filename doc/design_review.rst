@@ -600,13 +600,17 @@ The findings are listed below.
        16 ns reached the converter capture flop of bit 8 1.13 ns after the
        falling edge at the slow corner.
      - high
-     - None in the design. The tester drives the scan enable 4 to 12 ns
-       after the rising edge, in the integration notes and the chain
-       description, and ``make check-scan-enable`` times both ends of that
-       window at the slow and fast corner on the final layout, with the case
-       on the scan enable lifted in the capture mode.
-     - ``make check-scan-enable`` and ``make test-sdf`` (fast scan run with
-       the scan enable at 4 ns) in run 011
+     - The tester drives the scan enable 0 to 16 ns after the rising edge,
+       as every scan input. The tree to the rising-edge flops starts with
+       delay cells until the fast corner holds, and the 26 falling-edge
+       flops take a branch of their own ahead of them
+       (``flow/scan_enable.tcl``). The scan modes hold the scan enable where
+       the delayed tree starts, so sign-off times the bit-8 capture flops
+       and the branch, and ``make check-scan-enable`` times the whole window
+       at the slow and fast corner on the final layout.
+     - ``make check-scan-enable`` and ``make test-sdf`` (scan enable on the
+       clock edge at the fast corner, at 16 ns at the slow corner) in run
+       014; sign-off ``slack`` in run 014
 
    * - CR-27
      - ``MON.threshold`` reset to 0xFFFF, which never mutes. After

@@ -190,7 +190,6 @@ Pins                          Modes             Reference edge          Max     
 ``tdi``, ``tms``              func, bist, tap   falling ``tck``         45 ns     0 ns
 ``tdo``                       func, bist, tap   falling ``tck``         45 ns     0 ns
 Tester inputs                 shift, capture    rising ``clk``          16 ns     0 ns
-Scan enable ``adc_data[8]``   shift, capture    rising ``clk``          12 ns     4 ns
 Tester outputs                shift, capture    rising ``clk``          16 ns     0 ns
 ``tdi``, ``tms``              shift, capture    falling ``clk``         16 ns     0 ns
 ``tdo``                       shift, capture    falling ``clk``         16 ns     0 ns
@@ -447,18 +446,20 @@ falling edge of their own clock (section 4).
 -----------------
 
 The scan clock is ``clk`` at 25 MHz, and a tester cycle runs from one rising
-edge of ``clk`` to the next. The tester drives the scan inputs and ``rst_n`` 0
-to 16 ns after the rising edge, the scan enable 4 to 12 ns after it, and
+edge of ``clk`` to the next. The tester drives the scan inputs, the scan
+enable among them, and ``rst_n`` 0 to 16 ns after the rising edge, and
 strobes the scan outputs in the last 16 ns of the cycle.
 
-The scan enable has the narrower window because it reaches the scan enable
-pin of every flop, and the scan modes hold it constant, so sign-off times
-neither of its changes. With the window of the other inputs, on run 010's
-layout, a change on the rising edge missed hold at the scan enable pins by up
-to 0.64 ns at the fast corner, and a change at 16 ns reached the converter
-capture flop of bit 8 1.13 ns too late for the falling edge at the slow
-corner. ``make check-scan-enable`` times both ends of the window on the final
-layout at the slow and fast corner.
+The scan enable reaches the scan enable pin of every flop. The tree to the
+rising-edge flops starts with delay cells, so that at the fast corner a
+change on the rising edge arrives after that edge has passed them. The 26
+falling-edge flops take it from a branch ahead of the delay cells, so that at
+the slow corner a change at 16 ns arrives before the falling edge. The scan
+modes hold the scan enable constant where the delayed tree starts, and
+``make check-scan-enable`` times the whole window at the slow and fast
+corner on the final layout. On run 014's layout the rising-edge flops
+hold it by 1.083 ns at the fast corner, and the falling-edge flops meet
+setup with 2.586 ns to spare at the slow corner.
 
 The chains are ordered by placement, and their lengths are within one flop of
 each other. Each chain starts with the falling-edge flops that it holds, and a
@@ -644,9 +645,9 @@ case analysis out. The ``tap``, ``shift`` and clock-only constraints gave the
 same file, byte for byte.
 
 At the slow corner the tester inputs change at the late end of their window
-(16 ns after the rising edge of ``clk``, 12 ns for the scan enable, 45 ns
-after the falling edge of ``tck``), and at the fast corner at the early end
-(on the edge itself, 4 ns after it for the scan enable), so that the slow run
+(16 ns after the rising edge of ``clk``, 45 ns after the falling edge of
+``tck``), and at the fast corner at the early end (on the edge itself), so
+that the slow run
 stresses setup and the fast run hold. Outputs are strobed where their window
 opens, 24 ns after the rising edge of ``clk`` for the scan outputs and 55 ns
 after the falling edge of ``tck`` for ``tdo``. They must keep that value up

@@ -383,9 +383,9 @@ Pin                    Function in test mode
 ``trst_n``             no effect, held low
 =====================  ==================================================
 
-Scan inputs are sampled on the rising edge of ``clk`` and scan outputs change
-after it, with 16 ns budgets on both. The chain lengths are listed in the
-integration notes.
+Scan inputs and the scan enable are sampled on the rising edge of ``clk``
+and scan outputs change after it, with 16 ns budgets on all of them. The
+chain lengths are listed in the integration notes.
 
 8 Resets
 ========

@@ -3,17 +3,16 @@
 # Setup and hold of the scan enable in test mode
 # ----------------------------------------------------------------------------
 
-# The scan modes hold adc_data[8] constant, so sign-off times neither of its
-# changes. Here it changes between 4 and 12 ns after the rising edge of clk,
-# as the tester description gives for the scan enable, and every path from
-# it must meet setup and hold in the capture mode with the case on it
-# lifted. The path to the converter capture flop of bit 8 binds the late
-# end and the scan enable pins the early end. One corner a session, as in
-# sign-off.
+# The scan modes hold the scan enable constant where its rising-edge tree
+# starts, so sign-off times neither of its changes at those pins. Here the
+# case is lifted, the scan enable changes anywhere in the tester window of
+# every scan input, 0 to 16 ns after the rising edge of clk, and every path
+# from it must meet setup and hold in the capture mode. One corner a session,
+# as in sign-off.
 set corner     $::env(CORNER)
 set final_dir  $::env(FINAL_DIR)
-set enable_min [expr {[info exists ::env(ENABLE_MIN)] ? $::env(ENABLE_MIN) : 4.0}]
-set enable_max [expr {[info exists ::env(ENABLE_MAX)] ? $::env(ENABLE_MAX) : 12.0}]
+set enable_min 0.0
+set enable_max 16.0
 
 set corner_names {
     slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
@@ -55,7 +54,9 @@ if {[catch {
 # ----------------------------------------------------------------------------
 
 set enable [get_ports {adc_data[8]}]
-unset_case_analysis $enable
+set held [get_pins -quiet -of_objects [get_nets -quiet u_core.scan_en] -filter "direction == output"]
+if {[llength $held] != 1} { fail "no single driver of u_core.scan_en" }
+unset_case_analysis $held
 set_input_delay -clock clk -max $enable_max $enable
 set_input_delay -clock clk -min $enable_min $enable
 

@@ -77,8 +77,7 @@ module scan_shift_sim;
 
   localparam int RESET_CYCLES = 6;
 
-  real drive        = DRIVE;
-  real enable_drive  = DRIVE;
+  real drive = DRIVE;
 
 `ifdef SDF
   // With delays the outputs must also hold their value to the end of the
@@ -106,18 +105,11 @@ module scan_shift_sim;
     end
 `endif
     clk = clock_on;
-    fork
-      begin
-        #(drive);
-        adc_data[7:0] = scan_in;
-        rst_n         = reset_n;
-      end
-      begin
-        #(enable_drive);
-        adc_data[8] = scan_enable;
-      end
-    join
-    #(HIGH - (drive > enable_drive ? drive : enable_drive));
+    #(drive);
+    adc_data[7:0] = scan_in;
+    adc_data[8]   = scan_enable;
+    rst_n         = reset_n;
+    #(HIGH - drive);
     clk = 1'b0;
     #(STROBE - HIGH);
     scan_out = dac_data[7:0];
@@ -193,10 +185,6 @@ module scan_shift_sim;
     $sdf_annotate(sdf_file, dut);
     if ($value$plusargs("drive=%f", drive)) begin
       $display("scan inputs change %0.1f ns after the rising edge", drive);
-    end
-    enable_drive = drive;
-    if ($value$plusargs("enable_drive=%f", enable_drive)) begin
-      $display("scan enable changes %0.1f ns after the rising edge", enable_drive);
     end
 `endif
     longest = 0;

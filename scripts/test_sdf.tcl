@@ -99,16 +99,15 @@ if {[llength $chain_arguments] != 16} {
 
 # The slow corner drives the tester inputs at the late end of their window
 # (16 ns after the rising clk edge, 45 ns after the falling tck edge) and the
-# fast corner at its early end, on the edge itself. The scan enable changes
-# between 4 and 12 ns after the edge.
-set drives {slow {16 45 12} fast {0 0 4}}
+# fast corner at its early end, on the edge itself
+set drives {slow {16 45} fast {0 0}}
 
 # The zero-delay capture of the netlist before layout is the expected one,
 # and the scan runs wait for it. The longest runs start first.
 set runs [dict create reference [list tclsh $scripts/scan_shift_sim.tcl $reference $description $work/reference]]
 foreach kind {bist scan tap} {
     foreach corner $corners {
-        lassign [dict get $drives $corner] scan_drive jtag_drive enable_drive
+        lassign [dict get $drives $corner] scan_drive jtag_drive
         set annotate +sdf=$work/$corner/annotate.sdf
         switch $kind {
             bist - tap {
@@ -117,7 +116,7 @@ foreach kind {bist scan tap} {
             }
             scan {
                 dict set runs $corner/scan [list vvp -n $work/scan_shift_sim.vvp -sdf-warn $annotate \
-                    {*}$chain_arguments +drive=$scan_drive +enable_drive=$enable_drive +capture_write=$work/$corner/capture.txt \
+                    {*}$chain_arguments +drive=$scan_drive +capture_write=$work/$corner/capture.txt \
                     +capture_expect=$work/reference/capture.txt]
             }
         }
