@@ -559,9 +559,11 @@ changed 2 ns after the edge, the fast scan run of the good build passed. The
 BIST and TAP runs passed at both corners on both builds.
 
 With the scan enable driven 12 ns after the edge at the slow corner and
-4 ns after it at the fast corner, as the tester description now gives, the
-good build of run 010 passed every run in 891 s on four jobs, with that
-run's IDCODE expected.
+4 ns after it at the fast corner, as the tester description gave up to run
+013, the good build of run 010 passed every run in 891 s on four jobs, with
+that run's IDCODE expected. From run 014 on, the scan enable changes with
+the other scan inputs, and ``make test-sdf`` of run 014 is in its run
+record.
 
 ::
 
@@ -573,20 +575,24 @@ run's IDCODE expected.
 -----------------------
 
 ``make check-scan-enable`` times every path from ``adc_data[8]`` in the
-capture mode with the case on it lifted, in one session a corner. On run
-010's layout the tester window of the other inputs, 0 to 16 ns after the
-rising edge, failed at both ends, and the window of 4 to 12 ns passed.
+capture mode, in one session a corner, with the case lifted where the scan
+modes hold the scan enable. The scan enable changes anywhere from 0 to
+16 ns after the rising edge of ``clk``, the window of every scan input, and
+the script has no setting that narrows it.
+
+The script of 28c600d failed on the final layout of release 2.0, rebuilt
+at 39117cb with the final database of run 013 (run record 014, section 3),
+at both corners, and passed on run 014's final layout.
 
 ::
 
-   FAIL  fast hold: 3997 endpoints, 3995 of them SCE, worst -0.641 ns at u_core.u_reg_ring.request_seen$_DFF_PN0_/SCE
-   FAIL  slow setup: 3997 endpoints, 3995 of them SCE, worst -1.130 ns at u_core.u_conv_if.capture_q[8]$_DFF_NN0_/D
-   PASS  slow setup: 3997 endpoints, 3995 of them SCE, worst 2.870 ns at u_core.u_conv_if.capture_q[8]$_DFF_NN0_/D
-   PASS  fast hold: 3997 endpoints, 3995 of them SCE, worst 3.359 ns at u_core.u_reg_ring.request_seen$_DFF_PN0_/SCE
+   FAIL  slow setup: 4084 endpoints, 4082 of them SCE, worst -0.121 ns at u_core.u_conv_if.capture_q[8]$_DFF_NN0_/D
+   FAIL  slow hold: 4084 endpoints, 4082 of them SCE, worst -0.998 ns at u_core.u_coeff_bank.taps[5].lag[7]$_DFFE_PN0P_/SCE
+   FAIL  fast hold: 4084 endpoints, 4082 of them SCE, worst -0.511 ns at u_core.u_reg_ring.u_ring_shifter.frame[18]$_DFFE_PN0P_/SCE
 
-The first two lines came from ``ENABLE_MIN=0`` and ``ENABLE_MAX=16``. The
-check has no sign-off fault of its own. It was seen to fail only through
-these two settings, not on a damaged build.
+An earlier form of the check, with the window as a setting, failed on run
+010's layout at 0 to 16 ns (fast hold -0.641 ns, slow setup -1.130 ns).
+The check has no sign-off fault of its own.
 
 2.15 Spare cells and revision ties
 ----------------------------------

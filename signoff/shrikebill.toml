@@ -206,11 +206,13 @@ reason = "trst_n is released through the TAP's own reset synchronizer on tck, an
 # In test mode the reset synchronizers are bypassed and rst_n drives every
 # flop directly. Only the functional enables of the clock switches, on the
 # idle pad clocks, take it across a domain, so this entry names them alone.
+# The shift mode is searched too, since the falling-edge scan enable branch
+# stays timed there.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core.u_test_ctrl.u_adc_switch.u_func_*", "u_core.u_test_ctrl.u_ring_switch.u_func_*", "u_core.u_test_ctrl.u_tck_switch.u_func_*"]
-modes  = ["capture"]
+modes  = ["shift", "capture"]
 reason = "rst_n clears the deselected functional enable synchronizers of the clock switches in test mode"
 
 # Input FIFO
