@@ -13,16 +13,14 @@ is built with 12 active taps and six SRAMs on a die of 2,373 um square, whose
 size is set by the converter pads along the notch. The ports and registers are
 defined in the Shrikebill-EC Interface Specification.
 
-This is release 2.0, the layout of run 013, whose stages ran at commit
-58b2745 and whose sign-off ran at 7da7b3b. Run 013 ended in SIGNOFF OPEN on
+This is release 2.0, the layout of run 014, whose stages ran at commit
+0c499e1 and whose sign-off ran at b7473f1. Its sign-off ended in SIGNOFF OPEN on
 one ``tool:`` item. The sign-off command counts the 38 signal ports, which lie
 on TopMetal2 over the bond pads where the bond wires land, against the Metal5
 routing limit. ``make check-top-layer`` found no signal wire or via above
-Metal5 in run 013's final database. Every other check of the sign-off command
+Metal5 in run 014's final database. Every other check of the sign-off command
 and every own check passed. Figures in these notes name the run that measured
-them. The pad list of section 2.1 and the notch outline of section 5 come
-from run 011 and have not been generated again from run 013, whose die and
-notch are about 8 um larger.
+them.
 
 2 Pads
 ======
@@ -37,71 +35,71 @@ side runs at the 1.2 V of VDD. The coordinates are the centers of the 70 um
 bond pads, with the origin at the lower-left corner of the die outline.
 
 The pad list below is generated text. ``scripts/pad_table.tcl`` writes it
-from the final database of run 011
+from the final database of run 014
 (``build/shrikebill/final/final.odb``), and ``make handoff`` writes the same
 table into the hand-off folder. It is pasted here unchanged.
 
 =====  ===================  ================  ==========================  =====  ======  ======  ======
 Order  Pad                  Signal            Cell                        Drive  Supply  X (um)  Y (um)
 =====  ===================  ================  ==========================  =====  ======  ======  ======
-N1     ``pad_iovss_n0``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   371.0   2260.0
-N2     ``pad_dac_data_11``  ``dac_data[11]``  ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   461.0   2260.0
-N3     ``pad_dac_data_10``  ``dac_data[10]``  ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   541.0   2260.0
-N4     ``pad_dac_data_9``   ``dac_data[9]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   621.0   2260.0
-N5     ``pad_dac_data_8``   ``dac_data[8]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   701.0   2260.0
-N6     ``pad_dac_data_7``   ``dac_data[7]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   781.0   2260.0
-N7     ``pad_dac_data_6``   ``dac_data[6]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   861.0   2260.0
-N8     ``pad_dac_clk``      ``dac_clk``       ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   941.0   2260.0
-N9     ``pad_dac_data_5``   ``dac_data[5]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1021.0  2260.0
-N10    ``pad_dac_data_4``   ``dac_data[4]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1101.0  2260.0
-N11    ``pad_dac_data_3``   ``dac_data[3]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1181.0  2260.0
-N12    ``pad_dac_data_2``   ``dac_data[2]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1261.0  2260.0
-N13    ``pad_dac_data_1``   ``dac_data[1]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1341.0  2260.0
-N14    ``pad_dac_data_0``   ``dac_data[0]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1421.0  2260.0
-N15    ``pad_iovdd_n0``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   1511.0  2260.0
-N16    ``pad_vdd_n0``       VDD               ``sg13g2_IOPadVdd``         -      VDD     1895.0  2260.0
-N17    ``pad_vss_n0``       VSS               ``sg13g2_IOPadVss``         -      VSS     1995.0  2260.0
-E1     ``pad_iovss_e0``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   2260.0  371.0
-E2     ``pad_adc_data_0``   ``adc_data[0]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  461.0
-E3     ``pad_adc_data_1``   ``adc_data[1]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  541.0
-E4     ``pad_adc_data_2``   ``adc_data[2]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  621.0
-E5     ``pad_adc_data_3``   ``adc_data[3]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  701.0
-E6     ``pad_adc_data_4``   ``adc_data[4]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  781.0
-E7     ``pad_adc_data_5``   ``adc_data[5]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  861.0
-E8     ``pad_adc_clk``      ``adc_clk``       ``sg13g2_IOPadIn``          input  IOVDD   2260.0  941.0
-E9     ``pad_adc_data_6``   ``adc_data[6]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  1021.0
-E10    ``pad_adc_data_7``   ``adc_data[7]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  1101.0
-E11    ``pad_adc_data_8``   ``adc_data[8]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  1181.0
-E12    ``pad_adc_data_9``   ``adc_data[9]``   ``sg13g2_IOPadIn``          input  IOVDD   2260.0  1261.0
-E13    ``pad_adc_data_10``  ``adc_data[10]``  ``sg13g2_IOPadIn``          input  IOVDD   2260.0  1341.0
-E14    ``pad_adc_data_11``  ``adc_data[11]``  ``sg13g2_IOPadIn``          input  IOVDD   2260.0  1421.0
-E15    ``pad_iovdd_e0``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   2260.0  1511.0
-E16    ``pad_vdd_e0``       VDD               ``sg13g2_IOPadVdd``         -      VDD     2260.0  1895.0
-E17    ``pad_vss_e0``       VSS               ``sg13g2_IOPadVss``         -      VSS     2260.0  1995.0
+N1     ``pad_iovss_n0``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   372.0   2268.0
+N2     ``pad_dac_data_11``  ``dac_data[11]``  ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   462.0   2268.0
+N3     ``pad_dac_data_10``  ``dac_data[10]``  ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   542.0   2268.0
+N4     ``pad_dac_data_9``   ``dac_data[9]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   622.0   2268.0
+N5     ``pad_dac_data_8``   ``dac_data[8]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   702.0   2268.0
+N6     ``pad_dac_data_7``   ``dac_data[7]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   782.0   2268.0
+N7     ``pad_dac_data_6``   ``dac_data[6]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   862.0   2268.0
+N8     ``pad_dac_clk``      ``dac_clk``       ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   942.0   2268.0
+N9     ``pad_dac_data_5``   ``dac_data[5]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1022.0  2268.0
+N10    ``pad_dac_data_4``   ``dac_data[4]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1102.0  2268.0
+N11    ``pad_dac_data_3``   ``dac_data[3]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1182.0  2268.0
+N12    ``pad_dac_data_2``   ``dac_data[2]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1262.0  2268.0
+N13    ``pad_dac_data_1``   ``dac_data[1]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1342.0  2268.0
+N14    ``pad_dac_data_0``   ``dac_data[0]``   ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1422.0  2268.0
+N15    ``pad_iovdd_n0``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   1512.0  2268.0
+N16    ``pad_vdd_n0``       VDD               ``sg13g2_IOPadVdd``         -      VDD     1903.0  2268.0
+N17    ``pad_vss_n0``       VSS               ``sg13g2_IOPadVss``         -      VSS     2003.0  2268.0
+E1     ``pad_iovss_e0``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   2268.0  371.0
+E2     ``pad_adc_data_0``   ``adc_data[0]``   ``sg13g2_IOPadIn``          input  IOVDD   2268.0  461.0
+E3     ``pad_adc_data_1``   ``adc_data[1]``   ``sg13g2_IOPadIn``          input  IOVDD   2268.0  541.0
+E4     ``pad_adc_data_2``   ``adc_data[2]``   ``sg13g2_IOPadIn``          input  IOVDD   2268.0  621.0
+E5     ``pad_adc_data_3``   ``adc_data[3]``   ``sg13g2_IOPadIn``          input  IOVDD   2268.0  701.0
+E6     ``pad_adc_data_4``   ``adc_data[4]``   ``sg13g2_IOPadIn``          input  IOVDD   2268.0  781.0
+E7     ``pad_adc_data_5``   ``adc_data[5]``   ``sg13g2_IOPadIn``          input  IOVDD   2268.0  861.0
+E8     ``pad_adc_clk``      ``adc_clk``       ``sg13g2_IOPadIn``          input  IOVDD   2268.0  941.0
+E9     ``pad_adc_data_6``   ``adc_data[6]``   ``sg13g2_IOPadIn``          input  IOVDD   2268.0  1021.0
+E10    ``pad_adc_data_7``   ``adc_data[7]``   ``sg13g2_IOPadIn``          input  IOVDD   2268.0  1101.0
+E11    ``pad_adc_data_8``   ``adc_data[8]``   ``sg13g2_IOPadIn``          input  IOVDD   2268.0  1181.0
+E12    ``pad_adc_data_9``   ``adc_data[9]``   ``sg13g2_IOPadIn``          input  IOVDD   2268.0  1261.0
+E13    ``pad_adc_data_10``  ``adc_data[10]``  ``sg13g2_IOPadIn``          input  IOVDD   2268.0  1341.0
+E14    ``pad_adc_data_11``  ``adc_data[11]``  ``sg13g2_IOPadIn``          input  IOVDD   2268.0  1421.0
+E15    ``pad_iovdd_e0``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   2268.0  1511.0
+E16    ``pad_vdd_e0``       VDD               ``sg13g2_IOPadVdd``         -      VDD     2268.0  1903.0
+E17    ``pad_vss_e0``       VSS               ``sg13g2_IOPadVss``         -      VSS     2268.0  2003.0
 S1     ``pad_vdd_s0``       VDD               ``sg13g2_IOPadVdd``         -      VDD     370.0   105.0
 S2     ``pad_vss_s0``       VSS               ``sg13g2_IOPadVss``         -      VSS     470.0   105.0
-S3     ``pad_iovdd_s0``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   975.0   105.0
-S4     ``pad_ring_clk``     ``ring_clk``      ``sg13g2_IOPadIn``          input  IOVDD   1065.0  105.0
-S5     ``pad_ring_in``      ``ring_in``       ``sg13g2_IOPadIn``          input  IOVDD   1145.0  105.0
-S6     ``pad_ring_load``    ``ring_load``     ``sg13g2_IOPadIn``          input  IOVDD   1225.0  105.0
-S7     ``pad_ring_out``     ``ring_out``      ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1305.0  105.0
-S8     ``pad_vdd_s1``       VDD               ``sg13g2_IOPadVdd``         -      VDD     1395.0  105.0
-S9     ``pad_vss_s1``       VSS               ``sg13g2_IOPadVss``         -      VSS     1495.0  105.0
-S10    ``pad_tck``          ``tck``           ``sg13g2_IOPadIn``          input  IOVDD   1585.0  105.0
-S11    ``pad_tms``          ``tms``           ``sg13g2_IOPadIn``          input  IOVDD   1665.0  105.0
-S12    ``pad_tdi``          ``tdi``           ``sg13g2_IOPadIn``          input  IOVDD   1745.0  105.0
-S13    ``pad_trst_n``       ``trst_n``        ``sg13g2_IOPadIn``          input  IOVDD   1825.0  105.0
-S14    ``pad_tdo``          ``tdo``           ``sg13g2_IOPadTriOut16mA``  16 mA  IOVDD   1905.0  105.0
-S15    ``pad_iovss_s0``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   1995.0  105.0
+S3     ``pad_iovdd_s0``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   983.0   105.0
+S4     ``pad_ring_clk``     ``ring_clk``      ``sg13g2_IOPadIn``          input  IOVDD   1073.0  105.0
+S5     ``pad_ring_in``      ``ring_in``       ``sg13g2_IOPadIn``          input  IOVDD   1153.0  105.0
+S6     ``pad_ring_load``    ``ring_load``     ``sg13g2_IOPadIn``          input  IOVDD   1233.0  105.0
+S7     ``pad_ring_out``     ``ring_out``      ``sg13g2_IOPadOut16mA``     16 mA  IOVDD   1313.0  105.0
+S8     ``pad_vdd_s1``       VDD               ``sg13g2_IOPadVdd``         -      VDD     1403.0  105.0
+S9     ``pad_vss_s1``       VSS               ``sg13g2_IOPadVss``         -      VSS     1503.0  105.0
+S10    ``pad_tck``          ``tck``           ``sg13g2_IOPadIn``          input  IOVDD   1593.0  105.0
+S11    ``pad_tms``          ``tms``           ``sg13g2_IOPadIn``          input  IOVDD   1673.0  105.0
+S12    ``pad_tdi``          ``tdi``           ``sg13g2_IOPadIn``          input  IOVDD   1753.0  105.0
+S13    ``pad_trst_n``       ``trst_n``        ``sg13g2_IOPadIn``          input  IOVDD   1833.0  105.0
+S14    ``pad_tdo``          ``tdo``           ``sg13g2_IOPadTriOut16mA``  16 mA  IOVDD   1913.0  105.0
+S15    ``pad_iovss_s0``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   2003.0  105.0
 W1     ``pad_iovdd_w0``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   105.0   370.0
 W2     ``pad_iovss_w0``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   105.0   470.0
-W3     ``pad_iovss_w1``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   105.0   912.0
-W4     ``pad_vss_w0``       VSS               ``sg13g2_IOPadVss``         -      VSS     105.0   1012.0
-W5     ``pad_rst_n``        ``rst_n``         ``sg13g2_IOPadIn``          input  IOVDD   105.0   1102.0
-W6     ``pad_clk``          ``clk``           ``sg13g2_IOPadIn``          input  IOVDD   105.0   1182.0
-W7     ``pad_test_mode``    ``test_mode``     ``sg13g2_IOPadIn``          input  IOVDD   105.0   1262.0
-W8     ``pad_vdd_w0``       VDD               ``sg13g2_IOPadVdd``         -      VDD     105.0   1352.0
-W9     ``pad_iovdd_w1``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   105.0   1452.0
+W3     ``pad_iovss_w1``     IOVSS             ``sg13g2_IOPadIOVss``       -      IOVSS   105.0   916.0
+W4     ``pad_vss_w0``       VSS               ``sg13g2_IOPadVss``         -      VSS     105.0   1016.0
+W5     ``pad_rst_n``        ``rst_n``         ``sg13g2_IOPadIn``          input  IOVDD   105.0   1106.0
+W6     ``pad_clk``          ``clk``           ``sg13g2_IOPadIn``          input  IOVDD   105.0   1186.0
+W7     ``pad_test_mode``    ``test_mode``     ``sg13g2_IOPadIn``          input  IOVDD   105.0   1266.0
+W8     ``pad_vdd_w0``       VDD               ``sg13g2_IOPadVdd``         -      VDD     105.0   1356.0
+W9     ``pad_iovdd_w1``     IOVDD             ``sg13g2_IOPadIOVdd``       -      IOVDD   105.0   1456.0
 =====  ===================  ================  ==========================  =====  ======  ======  ======
 
 2.2 Supply pads
@@ -358,14 +356,14 @@ was settled is cleared with ``CTRL.mute_clear`` once the cause is removed.
 
 The next revision adds on-die converters in the northeast corner and must
 reuse this core unchanged, so the core is notched there now. The notch is 30%
-of the core's width by 30% of its height. Its outline in the floorplan of
-runs 010 and 011 is given below, in die coordinates.
+of the core's width by 30% of its height. Its outline in the final database
+of run 014 is given below, in die coordinates.
 
 ==============  ===========  ===========
 Corner          X (um)       Y (um)
 ==============  ===========  ===========
-Lower left      1,561.92     1,561.14
-Upper right     1,999.68     1,999.62
+Lower left      1,562.40     1,561.14
+Upper right     2,007.84     2,007.18
 ==============  ===========  ===========
 
 The notch has no rows and no cells, a hard placement blockage, routing
@@ -481,8 +479,8 @@ flops on before their reset values are unloaded.
 ---------------
 
 The chain tables below are generated text. ``scripts/scan_chains.tcl`` traced
-the chains of the final database of run 013 (release 2.0), built at commit
-58b2745, and ``scripts/chain_table.tcl`` turned its description into these
+the chains of the final database of run 014 (release 2.0), built at commit
+0c499e1, and ``scripts/chain_table.tcl`` turned its description into these
 tables, which are pasted here unchanged. The full description, with every
 flop in chain order, is ``scan_chains.txt`` in the hand-off folder. The
 spare flops of section 8 are in no chain.
@@ -697,23 +695,20 @@ it changes a strobed value. The runs prove the tester's sequences at the chip
 pins with the layout's delays, and the sign-off timing of section 3.2 remains
 the proof of every path.
 
-The results on the final layout of run 011 are listed below.
+The results on the final layout of run 014 are listed below.
 
 =====  ==============================================  ==============================================
 Run    Slow corner                                     Fast corner
 =====  ==============================================  ==============================================
-scan   pass, 8 chains flushed, 3,502 capture bits      pass, the same, with the scan enable driven
-       equal to the reference (498 unknown there),     4 ns after the edge
-       2,780 strobe windows held
+scan   pass, 8 chains flushed, 3,590 capture bits      pass, the same, with the scan enable driven
+       equal to the reference (498 unknown there),     on the clock edge
+       2,835 strobe windows held
 bist   pass, BIST_RESULT 0000001 at 181.2 us           pass, BIST_RESULT 0000001 at 181.2 us
 tap    pass, 24 checks                                 pass, 24 checks
 =====  ==============================================  ==============================================
 
-Inside ``make signoff`` of run 011, with three runs at a time beside the
-sign-off command, the seven runs took 168 s (reference) to 635 s each. On
-the layout of run 010 the fast scan run had failed with the scan enable on
-the clock edge (1,070 of 3,502 capture bits wrong), which gave the scan
-enable its own window (section 6.3, design review CR-26).
+Inside ``make signoff`` of run 014, with four runs at a time beside the
+sign-off command, the seven runs took 153 s (reference) to 615 s each.
 
 7 Hand-off views
 ================
@@ -890,7 +885,7 @@ breaks its tie connections and joins its pins to the new nets on the
 metal layers. The clusters stand on a 200 um grid, moved where a macro is
 in the way, with more clusters where a row would be over 300 um from the
 nearest one (specification, section 8.5). Their places in the layout of run
-013 (release 2.0) are listed below, as the lower-left corner of each cluster
+014 (release 2.0) are listed below, as the lower-left corner of each cluster
 in die coordinates, with the cells in use, none in release 2.0. The table is
 generated text: ``scripts/spare_table.tcl`` writes it from the final
 database into ``spare_list.rst`` of the hand-off folder.
@@ -945,7 +940,7 @@ the pin of the cell that drives it to the pin of its twin, on Metal1 and the
 vias and wires above, and the twin that was used is left unloaded. No base
 layer changes.
 
-The pairs in the layout of run 013 are listed below, from the same table.
+The pairs in the layout of run 014 are listed below, from the same table.
 
 ==========  ============================================  ================  ==============  =======  ======
 IDCODE bit  Instance                                      Cell              Use             X (um)   Y (um)
@@ -1030,21 +1025,21 @@ holds plain fill. They are placed before detailed routing, so the router
 sees their Metal1. After routing, an edit that needs the fill out puts
 each decap cell back only in its own place, and plain fill into any other
 gap, because a decap cell in a new place could meet a routed Metal1 wire.
-The figures of run 013 (release 2.0) are listed below.
+The figures of run 014 (release 2.0) are listed below.
 
 ==================  ======  ===========  =================  =================
 Cell                Cells   Area (um2)   Capacitance (pF)   Leakage (uW)
 ==================  ======  ===========  =================  =================
 ``sg13g2_decap_8``  27,364  347,545      971 (35.47 fF)     21.6 (0.791 nW)
-``sg13g2_decap_4``  8,357   60,652       150 (17.92 fF)     3.3 (0.396 nW)
-Total               35,721  408,197      1,120              25.0
+``sg13g2_decap_4``  8,346   60,572       150 (17.92 fF)     3.3 (0.396 nW)
+Total               35,710  408,117      1,120              25.0
 ==================  ======  ===========  =================  =================
 
 The figures are at the typical corner, with each cell's own figure in
 brackets. At the slow corner the decap cells add 1,067 pF and 6.2 uW, and at
 the fast corner 1,165 pF and 92.6 uW. Plain fill takes the gaps too narrow
-for a decap cell (23,850 cells, 64,202 um2). The ECO of run 013 put back
-35,722 decap cells and left out 11, whose places its new cells took. The
+for a decap cell (23,871 cells, 64,308 um2). The ECO of run 014 put back
+35,710 decap cells and left out 7, whose places its new cells took. The
 totals are the cell counts of the final stage's report times the figures
 of ``make decap-figures``, and so estimates.
 

@@ -882,7 +882,7 @@ its unused BIST port, which the March then finds.
 8 Floorplan
 ===========
 
-The sizes in section 8.4 are those of the floorplans of runs 010 and 013.
+The sizes in section 8.4 are those of the floorplans of runs 010 and 014.
 The SRAM timing figures rest on the kit's Liberty models of the macros.
 
 8.1 Core and notch
@@ -981,11 +981,11 @@ the macro outlines grown by their halos, holds that area at 53%. The die
 then grows in 1 um steps until every pad group of section 8.3 fits on its
 side. The core sits in the northeast of the ring, 45 um inside the pads, so
 that the converter groups can run along the north and east edges up to the
-notch. The figures of run 010 (release 1.0) and run 013 (release 2.0) are
+notch. The figures of run 010 (release 1.0) and run 014 (release 2.0) are
 listed below.
 
 ================================  ========================  ========================  ===================================
-Quantity                          Run 010                   Run 013                   Rule
+Quantity                          Run 010                   Run 014                   Rule
 ================================  ========================  ========================  ===================================
 Standard-cell area                550,327 um2               586,066 um2               after scan flops, without buffers
 Area for placement                1,111,000 um2             1,183,190 um2             x 1.07 / 0.53
@@ -993,7 +993,7 @@ Core                              1,457.76 x 1,459.08 um    1,484.16 x 1,485.54 
 Notch                             437.76 x 438.48 um        445.44 x 446.04 um        30% of each side, on the grid
 Placeable area of the L           1,124,216 um2             1,195,272 um2             core less notch and keep-outs
 Utilization before placement      49.0%                     49.0%                     cell area over placeable area
-Utilization after placement       52.8%                     53.8%                     with repair buffers, and spares in 013
+Utilization after placement       52.8%                     53.8%                     with repair buffers, and spares in 014
 Die                               2,365 x 2,365 um          2,373 x 2,373 um          smallest that holds the pads
 ================================  ========================  ========================  ===================================
 
@@ -1177,10 +1177,10 @@ workload the worst drop is 0.71% by sign-off and 0.75% with the bus, against
 --------------
 
 Decap cells fill every gap in the rows that takes one, so the rails carry
-on-die capacitance wherever there is no logic. With the 64.04 mW of the
-workload in run 013, 59.4 mW of it outside the pads, the core draws about
-49 mA on average at 1.2 V, and the clock edges draw its charge in bursts.
-The 35,721 decap cells of run 013 (release 2.0) hold about 1.12 nF between
+on-die capacitance wherever there is no logic. With the 64.05 mW of the
+workload in run 014, 59.5 mW of it outside the pads, the core draws about
+50 mA on average at 1.2 V, and the clock edges draw its charge in bursts.
+The 35,710 decap cells of run 014 (release 2.0) hold about 1.12 nF between
 VDD and VSS at the typical corner, an estimate from the cells' netlists
 and the kit's transistor models (``make decap-figures``), and add 25.0 uW
 of leakage there. The capacitance of the logic's own wells

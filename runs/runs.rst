@@ -17,9 +17,11 @@ figures of the whole run: the worst register setup in ``func`` at the slow
 corner, the worst hold of every mode and corner and the DRC count, with
 the flow's final standard-cell area. Run 009 was stopped at the clock-tree
 stage. Run 012 gives the same figures for the metal-only revision of run
-011's layout (release 1.2), and run 013 the same for release 2.0, built
-from the RTL, whose stages ran at 58b2745 and whose ``make signoff`` ran
-at 7da7b3b.
+011's layout (release 1.2), and run 013 the same for the first build of
+release 2.0, from the RTL, whose stages ran at 58b2745 and whose ``make
+signoff`` ran at 7da7b3b. Run 014 rebuilt release 2.0 with the scan enable
+in its 16 ns window; its stages ran at 0c499e1, its ``make signoff`` at
+28c600d, and its main sign-off again at b7473f1, whose figures are given.
 
 =====  ========  =================  =========  ==========  =========  =========  ========  ===========  ===================================
 Run    Commit    Stage reached      WNS (ns)   TNS (ns)    Hold (ns)  Overflow   DRC       Area (um2)   Record
@@ -37,4 +39,5 @@ Run    Commit    Stage reached      WNS (ns)   TNS (ns)    Hold (ns)  Overflow  
 011    f66cbf4   sign-off           +0.120     0.000       +0.041     0          0         652,039      ``011_release.rst``
 012    e2d8ea1   revision sign-off  +0.130     0.000       +0.044     0          0         652,039      ``012_revision.rst``
 013    7da7b3b   sign-off           +0.348     0.000       +0.062     0          0         699,130      ``013_release.rst``
+014    b7473f1   sign-off           +0.371     0.000       +0.051     0          0         699,214      ``014_scan_enable.rst``
 =====  ========  =================  =========  ==========  =========  =========  ========  ===========  ===================================
