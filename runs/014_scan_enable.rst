@@ -61,9 +61,9 @@ Run 014 is one build from an empty build folder on 8 threads. Its stages
 from synthesis to the final database ran by ``make final`` at 0c499e1,
 from 16:21 to 17:43 UTC on 26 December, beside a rebuild of release 2.0 at
 39117cb in a folder of its own, also on 8 threads. That rebuild reported
-every stage input hash of ``flow/base_2.0.hashes`` up to global routing,
-and its final database has the recorded SHA-256, so it is run 013's
-layout. ``make signoff`` then ran at 28c600d with an empty home folder,
+the stage input hashes of run 013 from synthesis to the final stage, as
+``flow/base_2.0.hashes`` at 39117cb records them, and its final database
+has the recorded SHA-256, so it is run 013's layout. ``make signoff`` then ran at 28c600d with an empty home folder,
 ``BIST_JOBS=5`` and ``SDF_JOBS=4``, and every stage from synthesis to the
 final database reported its inputs unchanged. The commits between 0c499e1
 and 28c600d change documents and own scripts that no stage reads.
@@ -279,11 +279,26 @@ report:
 
 All 20 figures of its first table are equal to 0.0 ps.
 
-6 Continuous integration
-========================
+6 Checks of release 2.0 outside run 014
+========================================
 
-CI passed on a clean clone of 28c600d with an empty home folder and 4
-threads, 6 of 6 steps in 797 s. The commits after it change the sign-off configuration's crossing entry, documents and run records.
+CI passed on clean clones of 28c600d and d4e6a5f with an empty home folder
+and 4 threads, 6 of 6 steps in 797 s and 640 s.
+
+``flow/base_2.0.hashes`` is written by ``scripts/base_hashes.sh`` from run
+014's build folder (31bd537). ``make base BASE_RELEASE=2.0`` at 31bd537
+rebuilt release 2.0 from 28c600d on 8 threads in a folder of its own, beside
+the second main run and the release run, in 4,716 s of stages (route
+2,087 s, ECO 776 s), and ended with the line below.
+
+::
+
+   base: 15 stage hashes and databases equal release 2.0's
+
+The rebuild of run 013's layout at 39117cb of section 2 matched the earlier
+file's 11 stage hashes from synthesis to the final stage and its three
+database SHA-256s. It stopped at the final database, so its GDS hash was
+not compared.
 
 7 Surviving mutants 4 and 96
 ============================

@@ -57,8 +57,8 @@ second run's report (20 of 20 figures equal to 0.0 ps). The hand-off
 manifest names b7473f1. The release run of `make signoff`, started
 beside the first main run at 28c600d, had passed every check but `faults`,
 `crossings` and `routing` when this README was written, and its `faults`
-check was still running. CI passes on a clean clone of 28c600d
-with an empty home folder and 4 threads (6 of 6 steps in 797 s).
+check was still running. CI passes on clean clones of 28c600d and d4e6a5f with an empty home folder
+and 4 threads (6 of 6 steps in 797 s and 640 s).
 
 Changed from release 1.2:
 
@@ -179,7 +179,7 @@ release 1.1 from efec5b3 in `build/base_1.1` first and makes the revision
 on it. A metal-only revision of release 2.0 starts from `make base
 BASE_RELEASE=2.0` (integration notes, section 8), which rebuilds release
 2.0 from 28c600d and compares it with run 014's stage hashes and
-databases in `flow/base_2.0.hashes`. A rebuild of release 2.0 by `make base` from 31bd537 was still running when this README was written.
+databases in `flow/base_2.0.hashes`. `make base BASE_RELEASE=2.0` from 31bd537 rebuilt it with all 15 stage hashes and databases equal to run 014's (run record 014, section 6).
 
 | Release | Commit | Run | Command | Record |
 |---|---|---|---|---|
