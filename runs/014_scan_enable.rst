@@ -17,8 +17,8 @@ other scan inputs, 0 to 16 ns, release 2.0's layout fails at both ends:
   corners;
 - a change at 16 ns reaches the falling-edge capture flop of bit 8 too
   late at the slow corner, because the flow never timed that path in the
-  scan modes and its hold delay for the functional modes was not limited
-  by the scan window.
+  scan modes, so nothing kept its delay inside the 4 ns from the latest
+  tester edge to the falling edge.
 
 The fix is in the flow and the mode constraints (0c499e1):
 
@@ -63,9 +63,10 @@ from 16:21 to 17:43 UTC on 26 December, beside a rebuild of release 2.0 at
 39117cb in a folder of its own, also on 8 threads. That rebuild reported
 the stage input hashes of run 013 from synthesis to the final stage, as
 ``flow/base_2.0.hashes`` at 39117cb records them, and its final database
-has the recorded SHA-256, so it is run 013's layout. ``make signoff`` then ran at 28c600d with an empty home folder,
-``BIST_JOBS=5`` and ``SDF_JOBS=4``, and every stage from synthesis to the
-final database reported its inputs unchanged. The commits between 0c499e1
+has the recorded SHA-256, so it is run 013's layout. ``make signoff``
+then ran at 28c600d with an empty home folder, ``BIST_JOBS=5`` and
+``SDF_JOBS=4``, and every stage from synthesis to the final database
+reported its inputs unchanged. The commits between 0c499e1
 and 28c600d change documents and own scripts that no stage reads.
 
 The stage times are listed below, beside those of the release 2.0 rebuild
@@ -92,9 +93,10 @@ final          69         76
 ==============================
 
 ``make check-scan-enable`` as of 28c600d was run on the final layout of
-the release 2.0 rebuild and of run 014. The worst slack of each group of
-endpoints is listed below, in ns, from the same sessions with the paths
-sorted by endpoint. The check itself prints the worst of all endpoints.
+the release 2.0 rebuild and of run 014. It prints the worst slack of all
+endpoints. The worst slack of each kind of endpoint is listed below, in ns,
+from a copy of its sessions, kept outside the repository, that sorts the
+same paths by endpoint.
 
 =====================================  ===============  ===============
 Endpoints and check                    Release 2.0      Run 014
@@ -169,15 +171,14 @@ processes from 17:50 to 18:47 UTC and ended as below.
    SIGNOFF FAIL shrikebill (not signed off): 28 passed; failed: crossings; open: routing;
      not applicable: frozen, rebuilt, levels, record
 
-Run 013's crossings report had noted "mode shift only shifts scan chains,
-and was not searched". With the scan enable held inside the chip, the
+On run 013's layout, rebuilt at 39117cb, the crossings check notes "mode
+shift only shifts scan chains, and was not searched". With the scan enable held inside the chip, the
 falling-edge branch is no longer constant in shift, so the command searched
 the shift mode and found the six ``rst_n`` crossings into the deselected
 functional enables of the three clock switches, which the configuration
 listed for capture alone. They exist in both test modes, so the entry now
-names both (b7473f1). The command run alone on release 2.0's rebuilt
-layout at 39117cb still passed 22 of 22 with the shift mode unsearched,
-and on run 014's build with the new entry 24 of 24.
+names both (b7473f1). Run alone, the check passed 22 of 22 on that
+layout at 39117cb and 24 of 24 on run 014's build with the new entry.
 
 The whole main run was then repeated at b7473f1 on the same build, in a
 checkout of its own with an empty home folder, from 18:55 UTC.
