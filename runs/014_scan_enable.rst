@@ -234,11 +234,22 @@ modes is 0.017 ns lower than run 013's.
 
 ``make signoff`` started the release run beside the first main run, at
 28c600d, with 3 processes, so it read the configuration before the crossing
-entry of b7473f1. When this record was written, every check of it had
-ended but ``faults``, which was still running: all passed but ``routing``
-(the same 38 pins, which a release run may not leave open) and
-``crossings`` (the same six shift crossings, 23 of 24). No release run was
-made at b7473f1.
+entry of b7473f1. It ran from 17:50 to 20:40 UTC and ended as below.
+
+::
+
+   PASS  faults       17 of 17 items passed, 7794 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL shrikebill (not signed off): 29 passed; failed: crossings, routing;
+     not applicable: frozen, rebuilt, levels
+
+Every planted fault was caught, ``scan_outputs_tied``,
+``observer_input_tied`` and ``sdf_scan_clock_to_q`` included. ``routing``
+fails on the same 38 pins, which a release run may not leave open, and
+``crossings`` on the same six shift crossings (23 of 24). ``make signoff``
+then read the hand-off views back against the report of b7473f1
+(``check-handoff: PASS``) and ended with ``failed: signoff``, from the
+first main run. No release run was made at b7473f1.
 
 5.3 Own checks and production test
 ----------------------------------
@@ -338,7 +349,8 @@ bench, of the kind that review row CR-14 gives as unobservable.
 =========
 
 - A release run at b7473f1. The release run of run 014 ran at 28c600d,
-  with the configuration before the crossing entry (section 5.2).
+  with the configuration before the crossing entry (section 5.2), so no
+  release run of run 014 fails on the routing row alone.
 - A metal-only revision of release 2.0.
 - ``make check-scan-enable`` on a damaged build of run 014; the check was
   seen to fail on release 2.0's layout (section 3).

@@ -55,9 +55,12 @@ test-sdf` among them with the scan enable on the clock edge at the fast
 corner, and `make check-handoff` read the hand-off views back against the
 second run's report (20 of 20 figures equal to 0.0 ps). The hand-off
 manifest names b7473f1. The release run of `make signoff`, started
-beside the first main run at 28c600d, had passed every check but `faults`,
-`crossings` and `routing` when this README was written, and its `faults`
-check was still running. CI passes on clean clones of 28c600d and d4e6a5f with an empty home folder
+beside the first main run at 28c600d with the old crossing entry, caught
+all 17 planted faults, `scan_outputs_tied` included, and ended in SIGNOFF
+FAIL on `routing` (the same `tool:` row, which a release run may not leave
+open) and `crossings` (the same six shift crossings); `make signoff`
+therefore ended with "failed: signoff". No release run was made at
+b7473f1. CI passes on clean clones of 28c600d and d4e6a5f with an empty home folder
 and 4 threads (6 of 6 steps in 797 s and 640 s).
 
 Changed from release 1.2:
@@ -83,7 +86,8 @@ Closed for the release:
   layout; DRC with density, LVS, antennas, electrical limits, clocks,
   crossings, power and IR drop passing in the sign-off command; `equiv`
   and `rtl` against the RTL;
-- the planted faults of the main run (14 of 14);
+- the planted faults of the main run (14 of 14) and of the release run
+  (17 of 17, `scan_outputs_tied` included);
 - production test on the final netlist with zero delay and with the
   layout's delays at both corners, the scan enable in its 16 ns window,
   and the hand-off views read back;
@@ -139,7 +143,7 @@ stand beside them.
 | Mutants | 85% of all, 70% of control | 90.0% and 90.0% | the same | `mutants` |
 | Bench simulation time | 40 s | 18.7 s | 33.6 s | `bench` (`rtl_simulation_s`) |
 | Gate-level bench, synthesized and final netlists | every run from four starts | 24 of 24 | 24 of 24 | `gatesim` |
-| Planted faults | each caught | 14 of 14 in the main run; the release run's 17 still running | 14 of 14; 17 of 17 in the release run | `faults` |
+| Planted faults | each caught | 14 of 14 in the main run; 17 of 17 in the release run, `scan_outputs_tied` included | the same | `faults` |
 | SRAM input cells that neither test reads | none (CR-33) | 0 of 424 cells behind 746 switched pins; 18 of 18 capture faults seen | 0 of 477 | `make check-macro-observe` |
 | Skew within a domain | 0.6 ns | 0.423 ns worst (clk in shift and capture, slow corner: `u_mbist.capture_b[14]` to `scan_lockup_0_0/GATE_N`), tck 0.295 ns; sign-off's clock_skew figure, which it does not judge, reads 0.861 ns | 0.394 ns, tck 0.298 ns | `make check-skew`, extracted |
 | Hold cells | under 8% of cell area | 2.20% (942 cells; the six scan enable delay cells are not counted) | 2.22% (950) | `make check-hold-buffers` |
