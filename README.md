@@ -60,8 +60,9 @@ all 17 planted faults, `scan_outputs_tied` included, and ended in SIGNOFF
 FAIL on `routing` (the same `tool:` row, which a release run may not leave
 open) and `crossings` (the same six shift crossings); `make signoff`
 therefore ended with "failed: signoff". No release run was made at
-b7473f1. CI passes on clean clones of 28c600d and d4e6a5f with an empty home folder
-and 4 threads (6 of 6 steps in 797 s and 640 s).
+b7473f1. CI passes on clean clones of 28c600d, d4e6a5f and 6aca31f with an empty
+home folder and 4 threads (6 of 6 steps in 797 s, 640 s and 617 s); the
+later commits change the README alone.
 
 Changed from release 1.2:
 
